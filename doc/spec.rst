@@ -1,0 +1,524 @@
+Distance-driven backprojector: specification
+=============================================
+
+The block ``ddbp`` backprojects one view at a time onto an image patch of a CT
+reconstruction accelerator. A view is a window of 128 detector cells, given as
+129 cell boundaries and 128 signed 16-bit samples, and a header from which the
+voxel boundaries of every patch row follow on the detector axis. The patch has
+``32 x LANES`` rows of 128 voxels, each voxel a 32-bit signed sum. After the
+last view of a patch the block returns the patch on a stream.
+
+The block runs at 900 MHz on ASAP7 and is built as two levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - instances
+   * - ``ddbp_tile``
+     - ``LANES`` lanes (2) and ``3 x LANES`` SRAMs, hardened
+     - 8, all R0
+   * - ``ddbp``
+     - AXI4-Lite register file, view intake, geometry, sequencer, drain,
+       clock and reset unit
+     - 1
+
+Ports and registers are given in the interface note. This note gives the
+arithmetic and the behaviour that the reference model and the testbench
+follow bit for bit.
+
+Data flow
+---------
+
+* The **intake** parses the view stream, checks each view's length and header,
+  and broadcasts every data beat as one window word to all lanes, into the
+  window half that the running view does not use.
+* The **geometry unit** turns a header into every row's start, step, inverse
+  width and direction, and writes them into the lanes over a row-addressed
+  bus. It works one view ahead.
+* The **sequencer** starts a view in all tiles once its window half is loaded,
+  its geometry delivered and every tile idle. It keeps the patch-open bit and
+  orders drains.
+* Each **lane** holds four rows. For each row it steps the voxel boundaries,
+  merges them with the detector boundaries, weights each overlap and
+  accumulates the voxels into its two bank SRAMs.
+* The **drain** reads the banks row by row and sends the patch.
+* The **register file** on ``lite_clk`` holds control and status. Counters and
+  sticky error bits live on ``clk``.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - notes
+   * - detector boundary ``b[i]``, voxel position, merge position
+     - unsigned Q8.8, 16 bits
+     - detector-cell units
+   * - sample ``s[i]``
+     - signed 16 bits
+     -
+   * - ``u0``, ``du_row``, ``du_col``, row start, row step
+     - signed Q16.16, 32 bits
+     -
+   * - ``dstep``
+     - signed Q8.24, 32 bits
+     -
+   * - inverse width ``inv``
+     - unsigned, 24 bits, ``inv = floor(2^33 / step)``
+     - 1 / width in units of 2^-17
+   * - overlap length ``len``
+     - unsigned Q8.8, 16 bits
+     -
+   * - fraction ``f``
+     - unsigned Q1.15, 16 bits, saturating
+     - one integer bit, since rounding can give slightly over 1
+   * - contribution ``c``
+     - signed Q16.8, 25 bits
+     - sample units
+   * - open voxel sum
+     - signed Q24.8, 32 bits, wrapping
+     -
+   * - voxel in the bank and on the patch stream
+     - signed Q24.8, 32 bits, saturating
+     -
+
+Rounding "half up" below means ``floor((x + 2^(k-1)) / 2^k)`` for a shift by
+``k``, with floor toward minus infinity on signed values.
+
+Legal geometry
+--------------
+
+``R = 32 x LANES`` is the number of rows. For row ``r`` (0 to R-1):
+
+* ``start(r) = u0 + r x du_row``, exact.
+* ``step(r) = floor((du_col x 2^8 + r x dstep + 2^7) / 2^8)``, that is
+  ``du_col + r x dstep`` rounded half up to Q16.16.
+
+A header is legal when all of the following hold, and a view with an illegal
+header is dropped:
+
+* ``-2^28 <= u0 < 2^28`` (``|u0|`` below 4,096 cells).
+* ``-2^22 <= du_row < 2^22`` (``|du_row|`` below 64 cells).
+* ``step(0)`` and ``step(R-1)`` have the same sign, and each has a magnitude
+  of at least ``2^10`` (1/64 cell) and below ``2^20`` (16 cells).
+
+Because ``step(r)`` is monotonic in ``r``, every row then has a step of legal
+magnitude and sign, and no sum below overflows its width.
+
+Row geometry
+------------
+
+For each row the geometry unit computes the walk:
+
+* If ``step(r) > 0``: ``start' = start(r)``, ``step' = step(r)``,
+  ``reverse = 0``.
+* If ``step(r) < 0``: ``start' = start(r) + 128 x step(r)``,
+  ``step' = -step(r)``, ``reverse = 1``.
+* ``inv = floor(2^33 / step')``, which lies between ``2^13`` and ``2^23``.
+
+``start'`` fits in a signed 31-bit Q15.16 and ``step'`` in an unsigned 20-bit
+Q4.16, which are the widths of the ``geo_`` bus.
+
+The geometry unit has written all rows of a view into the lanes within 600
+core cycles of accepting the header's beat 2, at any ``LANES``.
+
+Voxel boundaries
+----------------
+
+The lane walks ``x(0) = start'`` and ``x(k+1) = x(k) + step'`` for k = 0 to
+127, in signed Q16.16. Because the walk is exact, a reversed row visits
+exactly the positions of the forward row in the opposite order. Each
+boundary is rounded half up to Q8.8 and clamped for the compare:
+
+``p(k) = min(max(floor((x(k) + 2^7) / 2^8), 0), 65535)``
+
+Walk voxel ``j`` lies between ``p(j)`` and ``p(j+1)``. It is bank voxel
+``v = j`` in a forward row and ``v = 127 - j`` in a reversed one.
+
+Ordered merge
+-------------
+
+The detector list is ``b[0]`` to ``b[128]``. Both lists are merged to their
+ends, so every row takes exactly 258 merge steps. At each step the lane
+compares the next voxel boundary ``p(vi)`` with the next detector boundary
+``b(di)``:
+
+* if no voxel boundary is left, or a detector boundary is left and
+  ``b(di) <= p(vi)``, it emits ``b(di)`` with tag detector and advances ``di``;
+* otherwise it emits ``p(vi)`` with tag voxel and advances ``vi``.
+
+Ties go to the detector. The emitted positions ``pos(0)`` to ``pos(257)``
+form 257 segments. Segment ``n`` (n = 1 to 257) runs from ``pos(n-1)`` to
+``pos(n)`` and has the length ``len(n) = (pos(n) - pos(n-1)) mod 2^16``.
+
+Segment ``n`` lies in walk voxel ``j`` when exactly ``j + 1`` voxel boundaries
+were emitted among steps 0 to n-1, for j = 0 to 127, and in detector cell
+``i`` when exactly ``i + 1`` detector boundaries were emitted among those
+steps, for i = 0 to 127. Only a segment that lies in both a voxel and a cell
+contributes. Any other segment, outside the row or outside the window,
+contributes zero. Unsorted detector boundaries give undefined voxel values
+(the rule above still fixes them bit for bit) but never stop a lane.
+
+Weighting
+---------
+
+For a contributing segment of length ``len`` in cell ``i``:
+
+* ``f = min(floor((len x inv + 2^9) / 2^10), 65535)``
+* ``c = floor((f x s[i] + 2^6) / 2^7)``, a signed value of at most 25 bits.
+
+Accumulation
+------------
+
+The open voxel sums its contributions in a 32-bit register that wraps. The
+segment that ends at voxel boundary ``j + 1`` is the last of walk voxel ``j``,
+which then closes with its sum ``V``. Each of the 128 voxels of a row closes
+exactly once per view, even when its sum is zero.
+
+The closing voxel updates bank voxel ``v``:
+
+* in a view that starts with no patch open: ``bank[v] = V``;
+* otherwise: ``bank[v] = sat32(bank[v] + V)``, where ``sat32`` clamps to
+  ``-2^31`` and ``2^31 - 1``.
+
+With sorted boundaries and a legal header, one view adds at most about
+``1.25 x 2^23`` to a voxel, since an overlap is at most the voxel width plus
+one Q8.8 step and the narrowest voxel is four steps wide. A patch of up to
+128 views therefore never saturates. More views per patch are allowed and
+saturate.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - cycles
+   * - step
+     - the next boundary ``x(k+1)``, rounded and clamped; the boundary after
+       the current one is precomputed, so an advance is a register shift
+     - 1
+   * - merge
+     - compare, emit with tag, advance one side; the only one-cycle loop
+     - 1
+   * - overlap
+     - segment length and the open cell's sample, or a zero contribution
+     - 1
+   * - weight
+     - ``f`` in two stages, ``c`` in two stages
+     - 4
+   * - accumulate
+     - add ``c`` to the open sum; on a close, hand on the sum and clear
+     - 1
+   * - read-modify-write
+     - read the bank word, register the read data, add and saturate, write
+       the half-word with its mask
+     - 4 (limit 5)
+
+The detector side of the merge reads the window SRAM through a two-word
+prefetch queue. The read address comes from a sequential read counter that
+advances when the queue has room, never from the current compare. A word holds
+two cells, so the merge needs a new word at most every second step.
+``b[128]`` comes from the lane register loaded at view start.
+
+A lane takes each of its four rows in order, local row 0 first, and needs no
+more than 17 cycles between the last merge step of one row and the first of
+the next, and at view start. A view therefore takes at most
+``4 x 258 + 68 = 1,100`` cycles from start to start when views follow back
+to back.
+
+Read-modify-write hazards
+-------------------------
+
+A bank word holds two voxels. At steep angles the two halves of one word close
+on consecutive cycles. Each read-modify-write changes only its own half and
+writes it with a 32-bit mask, so neither update is lost.
+
+The SRAM model returns X on the whole word when one word is read and written
+in the same cycle, and the SRAM wrapper asserts that this never happens. Such
+a meeting would occur whenever two closes of one word are exactly the
+read-to-write distance apart, as with a step of two cells. A close whose word
+is still in flight therefore takes its half from the earlier read and does not
+read again.
+
+Memories
+--------
+
+Each lane has three ``fakeregfile_128x64`` two-port SRAMs behind the wrapper
+``ddbp_sram_2p``. Both ports are clocked by ``clk`` on ungated branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - contents
+     - written by
+     - read by
+   * - window
+     - half 0 in words 0 to 63, half 1 in words 64 to 127; word ``w`` of a
+       half is view beat ``3 + w``
+     - the broadcast, a full word a cycle, mask all ones
+     - the prefetch queue
+   * - bank 0
+     - local rows 0 and 1; word ``64 x (row mod 2) + j`` holds voxel ``2j``
+       in bits 31:0 and ``2j + 1`` in bits 63:32
+     - read-modify-write, one half a write
+     - read-modify-write and drain
+   * - bank 1
+     - local rows 2 and 3, in the same layout
+     - as bank 0
+     - as bank 0
+
+The read port returns the addressed word after the clock edge that samples a
+read enable, and keeps its output when the enable is low. A write changes the
+bits that the mask selects. SRAM contents are not reset. Each bank's mask is
+driven from two half-select nets, and the window's is tied to all ones.
+
+The patch
+---------
+
+Patch row ``r`` is held by tile ``r / (4 x LANES)``, lane
+``(r / 4) mod LANES`` and local row ``r mod 4``. The drain sends rows 0 to
+R-1 in order, 64 beats a row, with voxels ``2j`` and ``2j + 1`` in beat ``j``
+(bits 31:0 and 63:32), and TLAST on the last beat of the patch.
+
+Views and patches
+-----------------
+
+The intake holds at most one view that is loaded but not started, or one
+patch action left by a dropped view (see below). The sequencer takes that
+item when the running view has finished in every tile and no drain is
+running:
+
+* A view starts in all tiles. If no patch is open, it writes its sums without
+  reading, whatever its first flag says, and the patch becomes open.
+* A view whose first flag is set while a patch is open first has the open
+  patch drained, and sets error bit ``FIRST_OPEN``. It then starts with no
+  patch open.
+* After a view whose last flag is set has finished, the open patch is drained
+  and closed. A view with both flags is a patch of its own.
+* A view that starts during no drain and follows a drain starts only after the
+  drain has read every bank word.
+
+View errors
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - error bit
+     - what the intake does
+   * - TLAST on a beat before beat 66
+     - ``EARLY``
+     - drops the view at that beat; the next beat is a header
+   * - no TLAST on beat 66
+     - ``MISSING``
+     - drops the view, then discards every beat up to and including the next
+       beat with TLAST; the beat after it is a header
+   * - illegal header, known at beat 2
+     - ``HEADER``
+     - receives the view to its end and drops it
+   * - first flag while a patch is open
+     - ``FIRST_OPEN``
+     - drains the patch first; the view is not dropped for it
+
+A view can set several error bits, and counts once in ``DROPPED``. A dropped
+view leaves its window half free for the next view.
+
+A dropped view still acts on the first and last flags of its beat 0. If
+either flag is set, the intake leaves a patch action in place of a view. When
+the sequencer takes it and a patch is open, the open patch is drained and
+closed, and ``FIRST_OPEN`` is set if the first flag was set. With no patch
+open the action does nothing. So when the last view of a patch is dropped for
+a missing TLAST, and the first view of the next patch is discarded with the
+beats that follow, the two patches still leave separately, each with the
+views that were not dropped.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``clk``
+     - port ``clk``
+     - 1.111 ns (900 MHz)
+     - ``func``
+   * - ``lite_clk``
+     - ``clk`` through the clock gate enabled by ``lite_phase`` after one
+       register; edges 1, 2 and 5 of ``clk``
+     - 2.222 ns (450 MHz)
+     - ``func``
+   * - ``clk``
+     - port ``clk``
+     - 10 ns (100 MHz)
+     - ``shift``
+
+``lite_phase`` is high at the core edge one cycle before each core edge that
+is also a lite edge, and low at every other core edge. It is high at every
+second core edge, and runs during both resets. Paths between ``clk`` and
+``lite_clk`` are synchronous and timed, and the design has no synchronizer.
+The gate's test enable is ``scan_en``, so in shift every register is clocked
+by ``clk`` at 100 MHz.
+
+The lane clock gate covers the stepper to read-modify-write pipeline of one
+lane. It is open while the tile's registered reset is asserted, so a reset
+clears the lane, and from view start until the lane's last bank write. The
+SRAM clock pins and the registers behind the ``bc_``, ``geo_``, ``seq_`` and
+``drn_`` pins are on ungated branches.
+
+Resets
+------
+
+Both resets are synchronous and active low. A reset is asserted at a clock
+edge that samples it low.
+
+``rst_n`` (core), sampled at core edges:
+
+* It is registered at entry and reaches every tile through a two-stage
+  pipeline and the tile's pin register.
+* It clears the intake, geometry, sequencer, drain, event counters, error
+  bits, the patch-open bit and every lane. Window and bank contents are kept,
+  and a later first view overwrites them.
+* ``view_tready`` and ``patch_tvalid`` are low after the first edge that
+  samples ``rst_n`` low, stay low after the first edge that samples it high
+  again, and can rise after the second.
+* A beat on ``patch_`` that was not accepted is lost. A view that was loading
+  or running is lost without an error or a count, and no drain follows.
+* The minimum length is 8 core cycles (8 consecutive edges that sample it
+  low). It covers the port register, the pipeline stage, the tile pin
+  register, the lane gate opening and the clearing edge, with margin.
+* The register file on ``lite_clk`` keeps its values and its AXI4-Lite
+  transfers.
+
+``s_axil_aresetn`` (AXI4-Lite), sampled at lite edges:
+
+* It is registered at entry. The lite registers take their reset values at
+  the lite edge after the first edge that samples it low.
+* ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``
+  and ``s_axil_rvalid`` are low after the first lite edge that samples it low,
+  stay low after the first edge that samples it high again, and can rise after
+  the second.
+* A transfer that is in progress is abandoned without a response. A write
+  that was accepted before the first reset edge still takes effect at the
+  edge where its response would have risen, and a lite register written so
+  is reset again at the next edge.
+* The minimum length is 2 lite cycles (4 core cycles).
+* Event counters, error bits and view processing on ``clk`` are not affected.
+
+Modes
+-----
+
+``func`` holds ``test_mode = 0`` and ``scan_en = 0``. ``shift`` holds
+``test_mode = 1`` and ``scan_en = 1``. In the RTL ``test_mode`` blocks every
+SRAM read and write enable, so that shifting never changes the memories.
+Every register is a scan flop. Each tile has 4 chains and the top 32, each a
+segment of top registers followed by one tile chain, inserted after
+synthesis.
+
+Floorplan
+---------
+
+The outline is an L made of tile slots, each a tile plus 6 um on its left and
+right. The bounding rectangle is 6 slots wide and two rows high, each row a
+12 um channel under a row of tiles. The lower row holds tiles in columns 1,
+2, 4, 5 and 6 and the top's own logic in column 3. The upper row holds
+tiles in columns 1 to 3. The upper-right quarter is left for the
+accelerator's NoC bridge, and the inner corner lies at the top-right corner
+of column 3 of the lower row.
+
+With the tile estimate of 80 x 112 um a slot is 92 x 124 um and the
+rectangle 552 x 248 um, less the 276 x 124 um quarter. The final tile size
+scales these figures.
+
+* View pins sit on the inner vertical edge just above the corner, in the
+  margin beside the upper column-3 tile. Patch pins sit on the inner
+  horizontal edge just right of the corner, over the margin beside the lower
+  column-4 tile. AXI4-Lite, clock, reset, ``lite_phase`` and scan pins are on
+  the bottom edge under the top's slot.
+* A tile has six SRAMs in two columns of three, the left column flipped (MY)
+  and the right one R0, so that their pins face the lane logic between them.
+  Lane 0 is on the left. All tile pins are on its bottom edge and face its
+  channel.
+* Each channel carries the shared ``bc_`` and ``geo_`` buses, the tile's
+  ``seq_`` signals and the ``drn_`` return, which is an OR chain along the
+  channel since only the addressed tile drives non-zero data.
+* Every path between a top register and a tile register is one cycle with
+  only buffers and the drain OR between, and takes at most 60% of the period
+  at SS after placement.
+
+Power: tiles have M1 and M2 rails, M5 and M6 straps, and M5 straps over each
+SRAM to its M4 pins, with supply pins on M6. The top adds M7 straps over the
+tiles to their M6 pins, a VDD and a VSS M7 strap over every SRAM column, and
+M8 and M9 straps above. The package has VDD and VSS bumps over the block at a
+30 um pitch for each rail, offset by half a pitch. The 2% static IR limit per
+rail is shared as 0.6% in the tile and 1.4% at the top. The tile is fed at the
+points where the top's M7 straps land on its M6 pins, and the top at the bump
+points on its M9 straps, with each tile loaded by the current of its own run
+(six SRAMs at 6 mW and its logic). Tiles route signals on M1 to M6 and the top
+on M1 to M7. M8 and M9 carry only power.
+
+Timing
+------
+
+* Setup is closed at SS 0.63 V 100 C and hold at SS and FF, with power and IR
+  at TT. Derates are 5% on cells and nets and 10% on the SRAMs, whose timing
+  view is typical only. Uncertainty is 30 ps for setup and 8 ps for hold in
+  both modes.
+* Port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (min, max)
+     - output delay (min, max)
+   * - ``view_``
+     - ``clk``
+     - 0, 450 ps
+     - 0, 450 ps
+   * - ``patch_``
+     - ``clk``
+     - 0, 500 ps
+     - 0, 500 ps
+   * - ``s_axil_``
+     - ``lite_clk``
+     - 0, 1,100 ps
+     - 0, 1,100 ps
+   * - ``rst_n``, ``lite_phase``
+     - ``clk``
+     - 0, 500 ps
+     - -
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (shift)
+     - ``clk``
+     - 0, 2,000 ps
+     - 0, 2,000 ps
+   * - every ``ddbp_tile`` input but ``clk``
+     - ``clk``
+     - 0, 600 ps
+     -
+   * - every ``ddbp_tile`` output
+     - ``clk``
+     - -
+     - 0, 600 ps
+
+* ``scan_en`` and ``test_mode`` are held by case analysis in the sign-off
+  constraints of each mode, and left free in the flow's own constraints so
+  that no clock gate has its test enable tied high during repair.
+* SLVT is at most 28% of the cells at each level. Flops and clock buffers are
+  LVT.
+* The closed design aims for 25 ps of setup margin at SS, which leaves room
+  for the kit-update ECO.
