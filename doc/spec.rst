@@ -502,7 +502,11 @@ Timing
      - ``clk``
      - 0, 500 ps
      - -
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (shift)
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (func)
+     - ``clk``
+     - 0, 500 ps
+     - 0, 500 ps
+   * - every port but ``clk`` (shift)
      - ``clk``
      - 0, 2,000 ps
      - 0, 2,000 ps

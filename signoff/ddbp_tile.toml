@@ -1,0 +1,25 @@
+include = "signoff/ddbp_tile.limits.toml"
+design = "designs/ddbp_tile.json"
+
+[files]
+synth = "build/ddbp_tile/results/asap7/ddbp_tile/base/1_synth.v"
+odb = "build/ddbp_tile/results/asap7/ddbp_tile/base/6_final.odb"
+gds = "build/ddbp_tile/results/asap7/ddbp_tile/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddbp_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddbp_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis"
