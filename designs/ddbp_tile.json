@@ -51,7 +51,16 @@
     ],
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=steep",
+      "+test=limits",
+      "+test=backpressure +seed=3",
+      "+test=malformed",
+      "+test=axil",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_start +seed=5",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -142,7 +142,7 @@ Second review
      - medium
      - fraction in Q1.15 with saturation, contribution rounded to Q16.8, voxel
        in Q24.8 saturating, 128 views a patch without saturation
-     - bench runs ``steep`` and ``geometry`` at full-scale samples, and the
+     - bench runs ``steep`` and ``limits`` at full-scale samples, and the
        reference model
    * - S4
      - The top's IR run had no stated load for the tiles and could pass with

@@ -11,16 +11,14 @@ module fakeregfile_128x64 (
   input  logic [63:0] wmask_in
 );
 
-  // Edge times are compared in picoseconds whatever the testbench's timescale.
-  timeunit 1ps;
-  timeprecision 1ps;
-
   logic [63:0] memory [0:127];
 
   // Edge bookkeeping for collisions. Whichever port runs second at a shared
-  // edge sees the other's record and overrides the read data with X.
-  time        read_time;
-  time        write_time;
+  // edge sees the other's record and overrides the read data with X. The
+  // records use blocking assignments so that the second port sees them in the
+  // same time step, and real time so that no timescale rounds two edges together.
+  realtime    read_time;
+  realtime    write_time;
   logic       read_seen;
   logic       write_seen;
   logic [6:0] read_word;
@@ -35,10 +33,10 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-      write_time = $time;
+      write_time = $realtime;
       write_word = waddr_in;
       write_seen = 1'b1;
-      if (read_seen && read_time == $time && read_word == waddr_in) begin
+      if (read_seen && read_time == $realtime && read_word == waddr_in) begin
         rdata_out <= 'x;
       end
     end
@@ -48,10 +46,10 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
-      read_time = $time;
+      read_time = $realtime;
       read_word = raddr_in;
       read_seen = 1'b1;
-      if (write_seen && write_time == $time && write_word == raddr_in) begin
+      if (write_seen && write_time == $realtime && write_word == raddr_in) begin
         rdata_out <= 'x;
       end
     end

@@ -30,7 +30,10 @@ module ddbp_tile #(
 );
 
   // PIN REGISTERS
+  // The tile number is registered like the other pins so that its input
+  // budget does not run into the wide row decode.
   logic        reset_n;
+  logic [2:0]  tile_id_q;
   logic        bc_valid_q;
   logic [6:0]  bc_addr_q;
   logic [63:0] bc_data_q;
@@ -50,6 +53,7 @@ module ddbp_tile #(
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+    tile_id_q <= tile_id;
     bc_valid_q <= bc_valid;
     bc_addr_q <= bc_addr;
     bc_data_q <= bc_data;
@@ -68,7 +72,8 @@ module ddbp_tile #(
     drn_word_q <= drn_word;
   end
 
-  // scan chains are inserted after synthesis
+  // SCAN
+  // Chains are stitched after synthesis, scan_in stays unread until then.
   assign scan_out = 4'd0;
 
   // ROW DECODE
@@ -80,8 +85,8 @@ module ddbp_tile #(
 
   assign geo_group = geo_row_q[6:2];
   assign drn_group = drn_row_q[6:2];
-  assign geo_here = geo_group / 5'(LANES) == {2'd0, tile_id};
-  assign drn_here = drn_group / 5'(LANES) == {2'd0, tile_id};
+  assign geo_here = geo_group / 5'(LANES) == {2'd0, tile_id_q};
+  assign drn_here = drn_group / 5'(LANES) == {2'd0, tile_id_q};
 
   // LANES
   logic [LANES-1:0]            lane_busy;

@@ -59,7 +59,8 @@ module ddbp_weight (
 
   assign scaled = {partial_high, 8'd0} + $signed({9'd0, partial_low}) + 33'sd64;
 
-  // A segment outside its voxel or cell gives exactly zero, whatever its length.
+  // Zero is forced after the multiplies so that stale row values in their
+  // operands never reach the open sum.
   always_ff @(posedge clk) begin
     if (contributes_stage[2]) begin
       contribution <= scaled[31:7];
