@@ -253,8 +253,9 @@ Collisions
 Tile ports
 ----------
 
-``ddbp_tile`` has all its ports on its bottom edge. Every ``rst_n``, ``bc_``,
-``geo_``, ``seq_`` and ``drn_`` bit is registered in the tile next to its pin,
+``ddbp_tile`` has all its ports on its bottom edge. Every ``rst_n``,
+``tile_id``, ``bc_``, ``geo_``, ``seq_`` and ``drn_`` bit is registered in the
+tile next to its pin,
 and every output comes from a register. ``clk``, ``scan_en`` and
 ``test_mode`` go to buffer trees without a register.
 
