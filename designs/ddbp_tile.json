@@ -46,21 +46,20 @@
       "tb/ddbp_tb_patch.sv",
       "tb/ddbp_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=workload",
       "+test=steep",
       "+test=limits",
-      "+test=backpressure +seed=3",
+      "+test=backpressure",
       "+test=malformed",
       "+test=axil",
       "+test=reset_core",
       "+test=reset_lite",
-      "+test=reset_start +seed=5",
-      "+test=random +seed=1"
+      "+test=reset_start +seed=1",
+      "+test=reset_start +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

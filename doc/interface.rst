@@ -150,7 +150,8 @@ addresses read 0 and ignore writes. WSTRB selects the bytes of a write.
      - RW
      - 0x00000001
      - [0] ``ENABLE``: header beats are accepted only while 1;
-       [1] ``CLEAR``: writing 1 clears the event counters, reads 0
+       [1] ``CLEAR``: writing 1 clears the event counters, reads 0;
+       [31:2] read 0
    * - 0x00C
      - ``STATUS``
      - RO

@@ -330,7 +330,9 @@ View errors
      - ``FIRST_OPEN``
      - drains the patch first; the view is not dropped for it
 
-A view can set several error bits, and counts once in ``DROPPED``. A dropped
+A view can set several error bits, and counts once in ``DROPPED``, at the
+beat where it is dropped. A view whose beat 2 arrives with an illegal header
+sets ``HEADER`` even when it then ends early or misses its TLAST. A dropped
 view leaves its window half free for the next view.
 
 A dropped view still acts on the first and last flags of its beat 0. If
@@ -390,7 +392,8 @@ edge that samples it low.
 * It is registered at entry and reaches every tile through a two-stage
   pipeline and the tile's pin register.
 * It clears the intake, geometry, sequencer, drain, event counters, error
-  bits, the patch-open bit and every lane. Window and bank contents are kept,
+  bits, the patch-open bit and every lane. The top's registers take their
+  reset values at the edge after the first edge that samples it low. Window and bank contents are kept,
   and a later first view overwrites them.
 * ``view_tready`` and ``patch_tvalid`` are low after the first edge that
   samples ``rst_n`` low, stay low after the first edge that samples it high
@@ -412,9 +415,10 @@ edge that samples it low.
   stay low after the first edge that samples it high again, and can rise after
   the second.
 * A transfer that is in progress is abandoned without a response. A write
-  that was accepted before the first reset edge still takes effect at the
-  edge where its response would have risen, and a lite register written so
-  is reset again at the next edge.
+  whose address and data were both accepted before the first reset edge
+  still takes effect at that edge, where its response would have risen, and
+  a lite register written so is reset again at the next edge. A write that
+  is completed at the first reset edge itself is abandoned.
 * The minimum length is 2 lite cycles (4 core cycles).
 * Event counters, error bits and view processing on ``clk`` are not affected.
 
