@@ -2,7 +2,7 @@ include = "signoff/ddbp.limits.toml"
 design = "designs/ddbp.json"
 
 [files]
-synth = "build/ddbp/results/asap7/ddbp/base/1_synth.v"
+synth = "build/ddbp/results/asap7/ddbp/base/1_2_yosys.v"
 odb = "build/ddbp/results/asap7/ddbp/base/6_final.odb"
 gds = "build/ddbp/results/asap7/ddbp/base/6_final.gds"
 

@@ -2,9 +2,18 @@ include = "signoff/ddbp_tile.limits.toml"
 design = "designs/ddbp_tile.json"
 
 [files]
-synth = "build/ddbp_tile/results/asap7/ddbp_tile/base/1_synth.v"
+synth = "build/ddbp_tile/results/asap7/ddbp_tile/base/1_2_yosys.v"
 odb = "build/ddbp_tile/results/asap7/ddbp_tile/base/6_final.odb"
 gds = "build/ddbp_tile/results/asap7/ddbp_tile/base/6_final.gds"
+
+# Tile budgets: a top-to-tile flight may take 60% of the period, so each side
+# of the pin gets 600 ps from its own register.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
 
 [[macro]]
 name = "fakeregfile_128x64"

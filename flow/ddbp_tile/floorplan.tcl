@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+namespace eval ddbp {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_x0 [microns [$core xMin]]
+  set core_y0 [microns [$core yMin]]
+  set core_x1 [microns [$core xMax]]
+  set core_y1 [microns [$core yMax]]
+
+  # SRAM COLUMNS
+  # Lane 0 is flush with the left core edge and lane 1 with the right one. The
+  # bottom and top macros are flush with the core so that no short rows are
+  # left above or below them, and the middle one is centred on the row grid.
+  set master [[ord::get_db] findMaster $sram_master]
+  set sram_width [microns [$master getWidth]]
+  set sram_height [microns [$master getHeight]]
+  set columns [sram_columns $sram_master $sram_stack]
+
+  set slot_y [list \
+    $core_y0 \
+    [snap_down [expr {($core_y0 + $core_y1 - $sram_height) / 2}] $row_height] \
+    [expr {$core_y1 - $sram_height}]]
+
+  dict for {lane slots} $columns {
+    set orient [dict get $column_orient $lane]
+    if {$lane == 0} {
+      set x $core_x0
+    } else {
+      set x [expr {$core_x1 - $sram_width}]
+    }
+    dict for {slot inst} $slots {
+      $inst setOrient $orient
+      $inst setLocation [dbu $x] [dbu [lindex $slot_y $slot]]
+      $inst setPlacementStatus FIRM
+      utl::info FLW 910 "[$inst getName] at $x [lindex $slot_y $slot] $orient"
+    }
+  }
+
+  # HOLD BUFFER STRIPS
+  # Soft blockages keep global placement out, while the legaliser and repair
+  # may still put buffers there.
+  set reach [expr {$::env(MACRO_ROWS_HALO_X) + $buffer_strip}]
+  dict for {lane slots} $columns {
+    dict for {slot inst} $slots {
+      lassign [pin_edge $inst] x0 y0 x1 y1
+      if {[$inst getOrient] eq "MY"} {
+        set x1 [expr {$x1 + $reach}]
+      } else {
+        set x0 [expr {$x0 - $reach}]
+      }
+      set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+      $blockage setSoft
+    }
+  }
+
+  # PINS
+  # Every port sits on the bottom edge in group order, centred between the
+  # SRAM columns, on the tracks of the pin layer.
+  set ordered {}
+  foreach pattern $pin_groups {
+    set group {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[string match $pattern [$bterm getName]] && [$bterm getName] ni $ordered} {
+        lappend group [$bterm getName]
+      }
+    }
+    lappend ordered {*}[lsort -dictionary $group]
+  }
+  set unplaced [expr {[llength [$block getBTerms]] - [llength $ordered]}]
+  if {$unplaced != 0} {
+    utl::error FLW 911 "$unplaced ports match none of the pin groups"
+  }
+
+  set layer [[ord::get_db_tech] findLayer $pin_layer]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set track_pitch [microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+  set pitch [expr {$pin_pitch_tracks * $track_pitch}]
+  set span [expr {([llength $ordered] - 1) * $pitch}]
+  set start [dbu [expr {($core_x0 + $core_x1 - $span) / 2}]]
+  set track [lsearch -sorted -integer -bisect $tracks $start]
+  set first [microns [lindex $tracks $track]]
+  set pin_width [microns [$layer getWidth]]
+  set pin_length [expr {max(4 * $pin_width, [$layer getArea] / $pin_width)}]
+
+  set index 0
+  foreach name $ordered {
+    set x [microns [lindex $tracks [expr {$track + $index * $pin_pitch_tracks}]]]
+    place_pin -pin_name $name -layer $pin_layer -location [list $x 0] \
+      -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+    incr index
+  }
+  utl::info FLW 912 "[llength $ordered] pins on $pin_layer from $first to [expr {$first + $span}]"
+}
