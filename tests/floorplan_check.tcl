@@ -250,6 +250,90 @@ foreach inst $macros {
 }
 floorplan_check::verdict "supply pins connected" $problems
 
+# The port that drives a net through buffers, or an empty string
+proc floorplan_check::source_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# SCAN CHAINS
+# Every flop is a scan flop with its enable on scan_en, and each scan_in port
+# starts a chain of flops that ends at the scan_out port of the same number.
+set problems {}
+set flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master] || [string match DHL* $master]} {
+    lappend problems "[$inst getName] is a plain $master"
+  }
+  if {![string match SDFH* $master]} {
+    continue
+  }
+  incr flops
+  set enable [[$inst findITerm SE] getNet]
+  if {[floorplan_check::source_port $enable] ne "scan_en"} {
+    lappend problems "[$inst getName] has its SE off scan_en"
+  }
+}
+set chained 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set visited [dict create]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [[$inst findITerm QN] getNet]
+        incr length
+        break
+      }
+      if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+        set next [[$inst findITerm Y] getNet]
+        break
+      }
+    }
+    if {$next eq "" || [dict exists $visited [$next getName]]} {
+      break
+    }
+    dict set visited [$next getName] 1
+    set net $next
+  }
+  set ends {}
+  foreach out [$net getBTerms] {
+    lappend ends [$out getName]
+  }
+  if {"scan_out\[$chain\]" ni $ends} {
+    lappend problems "chain $chain ends at [$net getName] after $length flops, not at scan_out\[$chain\]"
+  }
+  incr chained $length
+}
+if {$chained != $flops} {
+  lappend problems "$chained of $flops scan flops are on the chains"
+}
+floorplan_check::verdict "scan chains ($flops flops)" $problems
+
 puts "floorplan_check: $floorplan_check::passed passed, $floorplan_check::failed failed"
 if {$floorplan_check::failed > 0} {
   exit 1

@@ -21,6 +21,8 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
 	ddbp_lane.sv \
 	ddbp_tile.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ddbp_tile.sdc
+# The flow unsets SDC_FILE before the clock tree hook reads the constraints again.
+export TILE_SDC_FILE = $(SDC_FILE)
 
 # LIBRARIES
 # LVT comes first, so flops, ties, taps and hold buffers are LVT.
@@ -52,12 +54,23 @@ export FOOTPRINT_TCL = $(TILE_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/chains.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/place.tcl
+
+# CLOCK TREE
+# Repair runs in the hook, after the port budgets have been measured against
+# the built tree. The hold margin covers the few ps that flat timing of the
+# top reads worse than the tile alone.
+export PRE_CTS_TCL = $(TILE_FLOW)/tree.tcl
+export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
 
 # RUN
 export NUM_CORES = 4

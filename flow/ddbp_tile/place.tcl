@@ -10,6 +10,7 @@ proc ddbp::report_placed {} {
     -unique_paths_to_endpoint -format end -digits 1
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout} -digits 1
   report_design_area
+  ddbp::report_cell_counts
 }
 tee -file $::env(REPORTS_DIR)/3_place_timing.rpt ddbp::report_placed
 

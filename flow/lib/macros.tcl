@@ -61,4 +61,42 @@ namespace eval ddbp {
     }
     return [list $x0 $y0 $x0 $y1]
   }
+  # Cell counts of the block, by the kinds that size a tile
+  proc report_cell_counts {} {
+    set block [ord::get_db_block]
+    set counts [dict create cells 0 physical 0 flops 0 clock 0 hold 0 slvt 0 macros 0]
+    set logic_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isBlock]} {
+        dict incr counts macros
+        continue
+      }
+      dict incr counts cells
+      if {[string match TAPCELL* $name] || [string match FILL* $name] || [string match DECAP* $name]} {
+        dict incr counts physical
+        continue
+      }
+      set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      if {[string match SDF* $name] || [string match DFF* $name]} {
+        dict incr counts flops
+      }
+      if {[regexp {^(clkbuf|clkload|delaybuf|clkinv)} [$inst getName]]} {
+        dict incr counts clock
+      }
+      if {[string match hold* [$inst getName]]} {
+        dict incr counts hold
+      }
+      if {[string match *_ASAP7_75t_SL $name]} {
+        dict incr counts slvt
+      }
+    }
+    set logic [expr {[dict get $counts cells] - [dict get $counts physical]}]
+    puts [format "cells %d, logic cells %d (taps and fill %d), flops %d, clock buffers %d, hold buffers %d" \
+      [dict get $counts cells] $logic [dict get $counts physical] [dict get $counts flops] \
+      [dict get $counts clock] [dict get $counts hold]]
+    puts [format "SLVT %.1f%% of logic cells, logic area %.0f um2" \
+      [expr {100.0 * [dict get $counts slvt] / $logic}] $logic_area]
+  }
 }
