@@ -3,3 +3,4 @@ tile-place-1,79c9e93,ddbp_tile,3_place,-19.2,,,,,,,tile-trial-placement.rst
 tile-place-2,d516463,ddbp_tile,3_place,82.3,0,,,,20463,4385.3,tile-trial-placement.rst
 tile-place-2-abc,d516463,ddbp_tile,3_place,77.4,0,,,,,4388.8,tile-trial-placement.rst
 tile-cts-1,bbe299f,ddbp_tile,4_cts,-13.1,-2586.6,-237.4,,,24052,,tile-stock-clock-tree.rst
+tile-cts-2,d3afd84,ddbp_tile,4_cts,8.5,0,9.8,,,26011,3354,tile-lanes-sizing.rst
