@@ -43,3 +43,44 @@ endef
 $(foreach design,$(DESIGNS),$(eval $(call design_rules,$(design))))
 
 include flow/ddbp/rules.mk
+include flow/ddbp_tile/rules.mk
+
+# MODEL
+MODEL_DIR := build/model
+.PHONY: model-check
+model-check:
+	mkdir -p $(MODEL_DIR)
+	verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal --Mdir $(MODEL_DIR)/obj \
+		--top-module model_geometry_tb rtl/ddbp_pkg.sv model/ddbp_model_pkg.sv tests/model_geometry_tb.sv
+	$(MODEL_DIR)/obj/Vmodel_geometry_tb
+
+# SIGN-OFF
+# Each partial run gets its own folder, since a run empties the one it writes.
+SIGNOFF_CORES ?= 6
+tile_place_odb := $(call results,ddbp_tile)/3_place.odb
+top_synth_netlist := $(call results,ddbp)/1_2_yosys.v
+
+.PHONY: signoff-function-ddbp signoff-function-ddbp_tile early-ddbp_tile early-ddbp
+signoff-function-ddbp:
+	signoff run signoff/ddbp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp
+
+signoff-function-ddbp_tile:
+	signoff run signoff/ddbp_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_tile
+
+early-ddbp_tile: ddbp_tile-check
+	signoff run signoff/ddbp_tile.toml --early $(tile_place_odb) -j 4 --out build/signoff/early.ddbp_tile
+
+early-ddbp: ddbp-synth
+	signoff run signoff/ddbp.toml --early $(top_synth_netlist) -j 4 --out build/signoff/early.ddbp
+
+# CI
+# Function checks and the flow run side by side, about ten cores in all.
+.PHONY: ci
+ci:
+	tests/steps.sh "model-check signoff-function-ddbp signoff-function-ddbp_tile" "early-ddbp_tile early-ddbp"
+
+# PICTURES
+# The committed pictures in doc/images are these, scaled down for the README.
+.PHONY: doc-images
+doc-images: ddbp_tile-image
+	convert build/ddbp_tile/ddbp_tile_place.png -resize 400x -colors 64 doc/images/ddbp_tile_place.png

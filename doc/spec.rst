@@ -24,6 +24,13 @@ The block runs at 900 MHz on ASAP7 and is built as two levels:
        clock and reset unit
      - 1
 
+``LANES`` is a parameter of ``ddbp_tile`` whose default is the chosen value,
+since a hardened block is instantiated without an override. The RTL is written
+for 1 to 3 lanes. We chose 2 from a trial tile taken through scan, the clock
+tree and hold repair, which held 24,805 cells (26,011 with taps) against the
+plan of 26,000 a tile. One lane would leave the block near half its planned
+size and three would take it near 300,000 cells.
+
 Ports and registers are given in the interface note. This note gives the
 arithmetic and the behaviour that the reference model and the testbench
 follow bit for bit.
