@@ -1,0 +1,67 @@
+export DESIGN_NAME = ddbp
+export DESIGN_NICKNAME = ddbp
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/ddbp
+VIEWS_DIR := $(PROJECT_ROOT)/build/views
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+# The tiles are black boxes from their Liberty, so ddbp_tile.sv and the lane
+# files stay out.
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+	ddbp_pkg.sv \
+	ddbp_clock_gate.sv \
+	ddbp_clock_reset.sv \
+	ddbp_axil.sv \
+	ddbp_status.sv \
+	ddbp_intake.sv \
+	ddbp_divider.sv \
+	ddbp_geometry.sv \
+	ddbp_sequencer.sv \
+	ddbp_drain.sv \
+	ddbp.sv)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ddbp.sdc
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+TILE_LEF = $(VIEWS_DIR)/ddbp_tile.lef
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/ddbp_tile_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS_DIR)/ddbp_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/ddbp_tile_fast.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export DFF_LIB_FILE = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# The L follows the tile's LEF size, so both polygons are computed from it.
+export DIE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl die $(TILE_LEF))
+export CORE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl core $(TILE_LEF))
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/grid_check.tcl
+export TILE_SRAMS = $(VIEWS_DIR)/ddbp_tile_srams.txt
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Rows are cut over the whole margin beside each tile, so the top's cells stay
+# in its own slot and in the channels. The halo below a tile keeps one row
+# pair clear of its pins.
+export MACRO_ROWS_HALO_X := $(shell tclsh $(TOP_FLOW)/outline.tcl margin $(TILE_LEF))
+export MACRO_ROWS_HALO_Y = 0.54
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+
+# RUN
+export NUM_CORES = 4
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] .. lib macros.tcl]
+source [file join [file dirname [info script]] outline.tcl]
+
+namespace eval ddbp {
+  # TILES
+  variable tile_master ddbp_tile
+  variable sram_master fakeregfile_128x64
+
+  # Tile index to slot {row column}, row 0 being the lower one. Tiles are
+  # numbered by distance from the top's slot (lower row, column 3) and take
+  # the upper row, the lower row to the left and the lower row to the right
+  # in turn, so that each arm holds near and far tiles and the drain, which
+  # reads the tiles in index order, alternates between the arms.
+  variable tile_slots {
+    0 {1 3}
+    1 {0 2}
+    2 {0 4}
+    3 {1 2}
+    4 {0 1}
+    5 {0 5}
+    6 {1 1}
+    7 {0 6}
+  }
+
+  # PINS
+  variable view_layer M4
+  variable view_pitch_tracks 4
+  variable patch_layer M3
+  variable patch_pitch_tracks 2
+  variable bottom_layer M3
+  variable bottom_pitch_tracks 5
+  variable bottom_groups {s_axil_* clk rst_n lite_phase scan_en test_mode scan_in* scan_out*}
+  variable corner_clearance 0.54 ;# first pin from the inner corner
+
+  # SRAM boxes {x0 y0 x1 y1} inside the tile, from the list written with its views
+  proc sram_boxes {path} {
+    set boxes {}
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {[llength $line] == 6} {
+        lappend boxes [lrange $line 2 5]
+      }
+    }
+    close $file
+    return $boxes
+  }
+
+  # POWER
+  variable m7_target_pitch 5.4   ;# the tile's M6 pitch
+  variable m8_first 3.6          ;# centre of the first VDD strap on M8, inside the lower channel
+  variable bump_pitch 30.0       ;# for each rail
+}
