@@ -24,9 +24,10 @@ $(1)-synth $(1)-floorplan $(1)-place:
 	$$(call orfs,$(1)) $$(patsubst $(1)-%,%,$$@)
 
 # The ORFS run target pipes through tee: pipefail keeps the script's exit status.
+# The top's outline, pin and strap checks stop its own floorplan stage instead.
 $(1)-check: $(1)-place
-	$$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
-		OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4' run
+	$(if $(filter ddbp_tile,$(1)),$$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
+		OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4' run,true)
 
 $(1)-image: $(1)-place
 	ODB_FILE=$$(call results,$(1))/3_place.odb IMAGE_FILE=build/$(1)/$(1)_place.png QT_QPA_PLATFORM=offscreen \
@@ -77,7 +78,7 @@ early-ddbp: ddbp-synth
 # Function checks and the flow run side by side, about ten cores in all.
 .PHONY: ci
 ci:
-	tests/steps.sh "model-check signoff-function-ddbp signoff-function-ddbp_tile" "early-ddbp_tile early-ddbp"
+	tests/steps.sh "model-check signoff-function-ddbp signoff-function-ddbp_tile" "early-ddbp_tile early-ddbp ddbp-floorplan"
 
 # PICTURES
 # The committed pictures in doc/images are these, scaled down for the README.

@@ -6,6 +6,34 @@ synth = "build/ddbp/results/asap7/ddbp/base/1_2_yosys.v"
 odb = "build/ddbp/results/asap7/ddbp/base/6_final.odb"
 gds = "build/ddbp/results/asap7/ddbp/base/6_final.gds"
 
+# Budgets the specification sets beyond the locked ones.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "lite_phase"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
