@@ -83,5 +83,6 @@ ci:
 # PICTURES
 # The committed pictures in doc/images are these, scaled down for the README.
 .PHONY: doc-images
-doc-images: ddbp_tile-image
+doc-images: ddbp_tile-image ddbp-picture
 	convert build/ddbp_tile/ddbp_tile_place.png -resize 400x -colors 64 doc/images/ddbp_tile_place.png
+	convert build/ddbp/ddbp_place_cells.png -resize 600x -colors 64 doc/images/ddbp_place.png
