@@ -468,7 +468,9 @@ scales these figures.
   channel since only the addressed tile drives non-zero data.
 * Every path between a top register and a tile register is one cycle with
   only buffers and the drain OR between, and takes at most 60% of the period
-  at SS after placement.
+  at SS after placement. The window and geometry buses are registered once
+  more for each arm of the L (upper row, lower left, lower right), so that no
+  register drives more than three tiles.
 
 Power: tiles have M1 and M2 rails, M5 and M6 straps, and M5 straps over each
 SRAM to its M4 pins, with supply pins on M6. The top adds M7 straps over the

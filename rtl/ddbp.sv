@@ -264,21 +264,54 @@ module ddbp (
     .last_view     (last_view)
   );
 
+  // ARM COPIES
+  // The window and geometry buses are registered once more for each arm of
+  // the L (upper row, lower left, lower right), so that no register drives
+  // more than three tiles across the die. The keep stops synthesis from
+  // merging the copies back into one.
+  localparam int ARMS = 3;
+  localparam logic [1:0] TILE_ARM [TILES] = '{2'd0, 2'd1, 2'd2, 2'd0, 2'd1, 2'd2, 2'd0, 2'd2};
+
+  logic        arm_bc_valid    [ARMS];
+  logic [6:0]  arm_bc_addr     [ARMS];
+  logic [63:0] arm_bc_data     [ARMS];
+  logic        arm_geo_valid   [ARMS];
+  logic [6:0]  arm_geo_row     [ARMS];
+  logic [30:0] arm_geo_start   [ARMS];
+  logic [19:0] arm_geo_step    [ARMS];
+  logic [23:0] arm_geo_inv     [ARMS];
+  logic        arm_geo_reverse [ARMS];
+
+  for (genvar arm = 0; arm < ARMS; arm++) begin : g_arm
+    (* keep *)
+    always_ff @(posedge clk) begin
+      arm_bc_valid[arm] <= bc_valid && core_reset_n;
+      arm_bc_addr[arm] <= bc_addr;
+      arm_bc_data[arm] <= bc_data;
+      arm_geo_valid[arm] <= geo_valid && core_reset_n;
+      arm_geo_row[arm] <= geo_row;
+      arm_geo_start[arm] <= geo_start;
+      arm_geo_step[arm] <= geo_step;
+      arm_geo_inv[arm] <= geo_inv;
+      arm_geo_reverse[arm] <= geo_reverse;
+    end
+  end
+
   // TILES
   for (genvar index = 0; index < TILES; index++) begin : g_tile
     ddbp_tile u_tile (
       .clk         (clk),
       .rst_n       (tile_reset_n),
       .tile_id     (3'(index)),
-      .bc_valid    (bc_valid),
-      .bc_addr     (bc_addr),
-      .bc_data     (bc_data),
-      .geo_valid   (geo_valid),
-      .geo_row     (geo_row),
-      .geo_start   (geo_start),
-      .geo_step    (geo_step),
-      .geo_inv     (geo_inv),
-      .geo_reverse (geo_reverse),
+      .bc_valid    (arm_bc_valid[TILE_ARM[index]]),
+      .bc_addr     (arm_bc_addr[TILE_ARM[index]]),
+      .bc_data     (arm_bc_data[TILE_ARM[index]]),
+      .geo_valid   (arm_geo_valid[TILE_ARM[index]]),
+      .geo_row     (arm_geo_row[TILE_ARM[index]]),
+      .geo_start   (arm_geo_start[TILE_ARM[index]]),
+      .geo_step    (arm_geo_step[TILE_ARM[index]]),
+      .geo_inv     (arm_geo_inv[TILE_ARM[index]]),
+      .geo_reverse (arm_geo_reverse[TILE_ARM[index]]),
       .seq_start   (seq_start),
       .seq_half    (seq_half),
       .seq_first   (seq_first),

@@ -49,15 +49,43 @@ pin register, setup included.
      - 603.2 ps
      - 537.6 ps
 
-The broadcast into tile 6 misses by 3.6 ps. Its path is
+In run top-place-1 the broadcast into tile 6 missed by 3.6 ps. Its path is
 ``u_intake.bc_data[41]`` (clock to output 114 ps), an INVx8 and a BUFx5, then
 268 ps of wire with a slew of 798 ps at the tile pin, plus 110.8 ps of setup
 inside the tile. One register drives all eight tiles, and the tile's view
 gives its input pins no slew limit, so repair never buffers the long net.
 A scratch repair with a 150 ps slew limit on every net reached 661 ps but
-added 2,341 cells. The fix we take next is a copy of the broadcast and
-geometry registers for each arm, placed toward that arm, so that no register
-drives more than three tiles.
+added 2,341 cells. We added a copy of the broadcast and geometry registers for each arm of the
+L (468 flops, kept apart in synthesis), so that no register drives more than
+three tiles, and the placer puts each copy toward its arm. The bench still
+passes with 1,042 cycles a view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst flight in
+     - worst flight out
+     - tile 6 in
+     - WNS at SS
+     - top cells
+   * - top-place-1, one broadcast register
+     - 670.2 ps (tile 6)
+     - 579.5 ps
+     - 670.2 ps
+     - -21.0 ps
+     - 10,630
+   * - top-place-2, a copy for each arm
+     - 579.2 ps (tile 4)
+     - 581.8 ps (tile 6)
+     - 491.5 ps
+     - -25.9 ps
+     - 10,868
+
+Every flight now has at least 84 ps to the limit. The WNS of top-place-2 is
+again only the free ``scan_en`` and ``test_mode`` ports of the flow's
+constraints reaching the far tiles (``g_tile[7].u_tile/scan_en`` at
+-25.9 ps); both are constant in the sign-off modes, and shift runs at 10 ns.
 
 Not run: the top's clock tree, routing and IR analysis at the bumps. A
 scratch IR run at SS, fed on every M9 strap rather than at the bumps, showed
