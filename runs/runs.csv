@@ -5,4 +5,4 @@ tile-place-2-abc,d516463,ddbp_tile,3_place,77.4,0,,,,,4388.8,tile-trial-placemen
 tile-cts-1,bbe299f,ddbp_tile,4_cts,-13.1,-2586.6,-237.4,,,24052,,tile-stock-clock-tree.rst
 tile-cts-2,d3afd84,ddbp_tile,4_cts,8.5,0,9.8,,,26011,3354,tile-lanes-sizing.rst
 top-place-1,09512f6,ddbp,3_place,-21.0,-30.8,,,,10630,1372.1,top-trial-placement.rst
-top-place-2,PLACEHOLDER,ddbp,3_place,-25.9,-37.6,,,,10868,1410.3,top-trial-placement.rst
+top-place-2,9ec803e,ddbp,3_place,-25.9,-37.6,,,,10868,1410.3,top-trial-placement.rst
