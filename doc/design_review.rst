@@ -37,8 +37,9 @@ First review
      - slots of a tile plus 6 um at each side and a 12 um channel under each
        row give 552 x 248 um with an exact 276 x 124 um notch, and the stream
        pins land in the margins at the inner corner
-     - CI floorplan check of the outline and pin sides; top global route
-       with no overflow at the stream pins
+     - the top's floorplan stage, run in CI, stops on an outline that is not
+       the rectangle less its upper-right quarter and on stream pins off the
+       inner edges; the top's global route is not run yet
    * - R3
      - After reset the lanes are idle, so a lane gate that also stopped the
        SRAM clocks lost the first view's window words and every drain read
