@@ -35,5 +35,10 @@ The sign-off mutants check passed at both levels on the bench of commit
      - the lane holds its state while idle, so a free-running lane clock
        changes no output; it costs only power
 
+After the arm copies were added, the CI run on commit 78d7c69 drew one more
+survivor at the top, ``ddbp`` 2: a bit of the tile-to-arm map inverted, so
+tile 5 takes its geometry from another arm's copy. The copies hold equal
+values every cycle by construction, so no input can show it.
+
 A known weakness remains: no run checks that ``test_mode`` also blocks the
 SRAM read enables, because the drain's held read data is not specified.
