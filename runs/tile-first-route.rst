@@ -17,9 +17,11 @@ The first detailed routing iteration then reported 14 nets it could not route:
 
 Every one of them lies in the strip from x = 7.98 to 11.97 um, which is the
 pin edge of lane 0's SRAM column, the one that is flipped (MY). Lane 1's
-column, in R0, shows none. The likely cause is that the flipped macros' M4
-pins, 24 nm wide, do not sit on the vertical tracks from which the router
-reaches them, since a mirror moves the pins relative to the track grid. The
-next step is to place the mirrored column on the track grid and check pin
-access before routing again. The run had not finished its detailed routing
-when this record was written, so its final violation count is not known.
+column, in R0, shows none. The cause is not found yet. The track grid does
+not explain it: the MY pins (x 8.876 to 8.900 um) have an M5 track inside
+them and the R0 pins (x 67.078 to 67.102 um) have neither an M3 nor an M5
+track, yet only the MY side fails. Next we look at what lies over and beside
+the MY pin edge (the M5 straps over the SRAM, the hold-buffer strip and the
+cells placed against the macro) before routing again. The run had not
+finished its detailed routing when this record was written, so its final
+violation count is not known.
