@@ -45,6 +45,7 @@ $(foreach design,$(DESIGNS),$(eval $(call design_rules,$(design))))
 
 include flow/ddbp/rules.mk
 include flow/ddbp_tile/rules.mk
+include flow/handoff.mk
 
 # MODEL
 MODEL_DIR := build/model
@@ -74,11 +75,36 @@ early-ddbp_tile: ddbp_tile-check
 early-ddbp: ddbp-synth
 	signoff run signoff/ddbp.toml --early $(top_synth_netlist) -j 4 --out build/signoff/early.ddbp
 
+# FULL SIGN-OFF
+# Both levels from a clean checkout to GDS, then the command at each level and
+# the project's own checks. A failing step does not stop the others, and the
+# target fails at the end if any did. The tile's run must be whole and in its
+# default folder, since the top's levels check reads it there.
+signoff_run = signoff run signoff/$(1).toml --record -j $(SIGNOFF_CORES)
+SIGNOFF_LOGS := build/signoff-logs
+
+.PHONY: signoff signoff-ddbp_tile signoff-ddbp
+signoff-ddbp_tile: $(call results,ddbp_tile)/6_final.odb
+	$(call signoff_run,ddbp_tile)
+
+signoff-ddbp: ddbp-finish
+	$(call signoff_run,ddbp)
+
+signoff:
+	$(MAKE) ddbp_tile-finish
+	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/levels tests/steps.sh "signoff-ddbp_tile" "ddbp-finish"; \
+	levels=$$?; \
+	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/top tests/steps.sh "signoff-ddbp" "$(OWN_CHECKS)"; \
+	top=$$?; \
+	[ $$levels -eq 0 ] && [ $$top -eq 0 ]
+
 # CI
-# Function checks and the flow run side by side, about ten cores in all.
+# Function checks and the flow run side by side, about fourteen cores in all.
+# The top is placed against the views of the placed tile, so that CI does not
+# route the tile.
 .PHONY: ci
 ci:
-	tests/steps.sh "model-check signoff-function-ddbp signoff-function-ddbp_tile" "early-ddbp_tile early-ddbp ddbp-floorplan"
+	TILE_VIEW_STAGE=3_place tests/steps.sh "model-check signoff-function-ddbp signoff-function-ddbp_tile" "early-ddbp_tile early-ddbp ddbp-floorplan"
 
 # PICTURES
 # The committed pictures in doc/images are these, scaled down for the README.

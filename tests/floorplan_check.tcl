@@ -72,6 +72,9 @@ set problems {}
 if {[llength $macros] != 6} {
   lappend problems "[llength $macros] macros, 6 planned"
 }
+# A column may sit up to 0.2 um in from its core edge, where it clears the
+# vertical tracks.
+set column_reach 200
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -82,15 +85,15 @@ foreach inst $macros {
   set orient [$inst getOrient]
   if {$lane == 0} {
     set planned_orient MY
-    set on_edge [expr {[$box xMin] == [$core xMin]}]
+    set inset [expr {[$box xMin] - [$core xMin]}]
   } else {
     set planned_orient R0
-    set on_edge [expr {[$box xMax] == [$core xMax]}]
+    set inset [expr {[$core xMax] - [$box xMax]}]
   }
   if {$orient ne $planned_orient} {
     lappend problems "$name is $orient, planned $planned_orient"
   }
-  if {!$on_edge} {
+  if {$inset < 0 || $inset > $column_reach} {
     lappend problems "$name at [floorplan_check::box_text $box] is not in the lane $lane column"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Runs make targets in lanes side by side, keeps each log, and prints a pass and fail count.
 set -u
-log_dir=build/ci
+log_dir=${STEPS_LOG_DIR:-build/ci}
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 

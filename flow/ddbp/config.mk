@@ -34,6 +34,10 @@ export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(VIEWS_DIR)/ddbp_tile_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS_DIR)/ddbp_tile_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/ddbp_tile_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEWS_DIR)/ddbp_tile_typical.lib
+# The tile's GDS holds the SRAMs as empty cells, since the kit has no layout for them.
+export ADDITIONAL_GDS = $(VIEWS_DIR)/ddbp_tile.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -61,6 +65,16 @@ export MACRO_ROWS_HALO_Y = 0.54
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+
+# CLOCK TREE
+# Repair runs in the hook, after the port budgets have been measured against
+# the built tree.
+export PRE_CTS_TCL = $(TOP_FLOW)/tree.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+# The flow unsets SDC_FILE before the clock tree hook reads the constraints again.
+export TOP_SDC_FILE = $(SDC_FILE)
 
 # RUN
 export NUM_CORES = 4

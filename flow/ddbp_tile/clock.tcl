@@ -53,16 +53,4 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # REPORTS
-proc ddbp::report_tree {} {
-  report_clock_skew
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  foreach scene {slow fast} {
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -digits 1
-  }
-  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout} -digits 1
-  report_design_area
-  ddbp::report_cell_counts
-}
 tee -file $::env(REPORTS_DIR)/4_cts_timing.rpt ddbp::report_tree

@@ -22,13 +22,34 @@ namespace eval ddbp {
     [snap_down [expr {($core_y0 + $core_y1 - $sram_height) / 2}] $row_height] \
     [expr {$core_y1 - $sram_height}]]
 
+  # A vertical track that runs through the signal pins of a column draws every
+  # pin access onto that one track, and detailed routing then finds no path at
+  # the pin edge (runs/tile-first-route.rst). Each column moves inwards by the
+  # least amount that leaves its pins between the M3 and M5 tracks.
+  set vertical_tracks {}
+  foreach name {M3 M5} {
+    lappend vertical_tracks {*}[[$block findTrackGrid [[ord::get_db_tech] findLayer $name]] getGridX]
+  }
+  set vertical_tracks [lsort -integer -unique $vertical_tracks]
+  set pin_depth 24
+
   dict for {lane slots} $columns {
     set orient [dict get $column_orient $lane]
     if {$lane == 0} {
       set x $core_x0
+      set direction 1
     } else {
       set x [expr {$core_x1 - $sram_width}]
+      set direction -1
     }
+    if {$orient eq "MY"} {
+      set pin_x1 [expr {[dbu $x] + [$master getWidth]}]
+    } else {
+      set pin_x1 [expr {[dbu $x] + $pin_depth}]
+    }
+    set shift [track_free_shift [expr {$pin_x1 - $pin_depth}] $pin_x1 $direction $vertical_tracks]
+    set x [microns [expr {[dbu $x] + $shift}]]
+    utl::info FLW 913 "lane $lane column moved by [microns $shift] um off the M3 and M5 tracks"
     dict for {slot inst} $slots {
       $inst setOrient $orient
       $inst setLocation [dbu $x] [dbu [lindex $slot_y $slot]]

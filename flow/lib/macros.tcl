@@ -100,3 +100,32 @@ namespace eval ddbp {
       [expr {100.0 * [dict get $counts slvt] / $logic}] $logic_area]
   }
 }
+
+namespace eval ddbp {
+  # Least move, in dbu and in the given direction, that leaves the span x0 to
+  # x1 with no track inside it
+  proc track_free_shift {x0 x1 direction tracks} {
+    for {set shift 0} {$shift < 200} {incr shift} {
+      set moved [expr {$direction * $shift}]
+      set next [lsearch -sorted -integer -bisect $tracks [expr {$x1 + $moved}]]
+      if {$next < 0 || [lindex $tracks $next] < $x0 + $moved} {
+        return $moved
+      }
+    }
+    utl::error FLW 914 "no track-free place for the span $x0 to $x1"
+  }
+}
+
+# Clock tree, slack and cell counts after the tree and its repair
+proc ddbp::report_tree {} {
+  report_clock_skew
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  foreach scene {slow fast} {
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -digits 1
+  }
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout} -digits 1
+  report_design_area
+  ddbp::report_cell_counts
+}

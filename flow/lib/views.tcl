@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] macros.tcl]
 
 # LIBRARIES
 # One corner a session. With several corners loaded the fast view is written
@@ -7,7 +7,7 @@ set corner $::env(VIEW_CORNER)
 switch -- $corner {
   slow    { set libraries $::env(SLOW_LIB_FILES) }
   fast    { set libraries $::env(FAST_LIB_FILES) }
-  typical { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  typical { set libraries $::env(TYPICAL_LIB_FILES) }
   default { utl::error FLW 920 "unknown view corner $corner" }
 }
 source $::env(PLATFORM_TCL)
@@ -17,7 +17,7 @@ foreach library $libraries {
 
 # DESIGN
 read_db $::env(VIEW_SOURCE)
-read_sdc [file join [file dirname [info script]] views.sdc]
+read_sdc $::env(VIEW_SDC)
 source $::env(SET_RC_TCL)
 set stage [scan [file tail $::env(VIEW_SOURCE)] %d]
 set spef [file rootname $::env(VIEW_SOURCE)].spef
@@ -32,8 +32,9 @@ if {$stage >= 4} {
 
 # TIMING VIEW
 file mkdir $::env(VIEWS_DIR)
-set library [file join $::env(VIEWS_DIR) ddbp_tile_$corner.lib]
-write_timing_model -library_name ddbp_tile_$corner -cell_name ddbp_tile $library
+set design [[ord::get_db_block] getName]
+set library [file join $::env(VIEWS_DIR) ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner -cell_name $design $library
 
 # Before the clock tree is built, the model's clock-tree path holds the delay
 # of the unbuffered gated branches (2.8 ns at SS), and the top takes it off
@@ -54,17 +55,11 @@ if {$stage < 4} {
 }
 
 # ABSTRACT
-# The abstract covers the SRAMs, so their boxes are listed beside it for the
-# top's power grid, which puts straps over every SRAM column.
+# The abstract comes with the slow view. The level may add its own files.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $::env(VIEWS_DIR) ddbp_tile.lef]
-
-  set file [open [file join $::env(VIEWS_DIR) ddbp_tile_srams.txt] w]
-  foreach inst [ddbp::instances_of $ddbp::sram_master] {
-    set box [$inst getBBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    puts $file "[$inst getName] [$inst getOrient] [lmap value $corners {ddbp::microns $value}]"
+  write_abstract_lef -bloat_occupied_layers [file join $::env(VIEWS_DIR) $design.lef]
+  if {[info exists ::env(VIEW_EXTRA_TCL)]} {
+    source $::env(VIEW_EXTRA_TCL)
   }
-  close $file
 }
-utl::info FLW 921 "ddbp_tile views for $corner from $::env(VIEW_SOURCE) in $::env(VIEWS_DIR)"
+utl::info FLW 921 "$design views for $corner from $::env(VIEW_SOURCE) in $::env(VIEWS_DIR)"
