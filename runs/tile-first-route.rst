@@ -17,11 +17,46 @@ The first detailed routing iteration then reported 14 nets it could not route:
 
 Every one of them lies in the strip from x = 7.98 to 11.97 um, which is the
 pin edge of lane 0's SRAM column, the one that is flipped (MY). Lane 1's
-column, in R0, shows none. The cause is not found yet. The track grid does
-not explain it: the MY pins (x 8.876 to 8.900 um) have an M5 track inside
-them and the R0 pins (x 67.078 to 67.102 um) have neither an M3 nor an M5
-track, yet only the MY side fails. Next we look at what lies over and beside
-the MY pin edge (the M5 straps over the SRAM, the hold-buffer strip and the
-cells placed against the macro) before routing again. The run had not
-finished its detailed routing when this record was written, so its final
-violation count is not known.
+column, in R0, shows none.
+
+Cause
+-----
+
+The macro's signal pins are 24 nm squares on M4 at the macro edge, with the
+M4 obstruction 76 nm inside. The column was flush with the core edge at
+x = 0.54 um, so the MY pins spanned x = 8.876 to 8.900 um, and the M5 track at
+x = 8.892 um ran through every one of them. The router then gave each pin
+its access by a via up to that one M5 track, along the macro edge, where
+neighbouring pins 144 nm apart leave no room for all of them. The R0 pins
+(x = 67.078 to 67.102 um) have no M3 or M5 track inside and are reached
+sideways on M4, which works. Nothing else differs between the two edges: the
+rows, taps, power straps and hold-buffer strips were checked in the database
+and are alike.
+
+Fix
+---
+
+The floorplan now moves each SRAM column inwards by the least amount that
+leaves its pins with no M3 or M5 track inside (``track_free_shift`` in
+``flow/lib/macros.tcl``). Lane 0 moves by 26 nm to x = 0.566 um; lane 1 stays.
+The CI floorplan check allows a column up to 0.2 um in from its core edge.
+
+Before the fix was written, the old global route was taken in a scratch
+session with the three MY macros moved right by 30 nm (the first such place
+worked out by hand) and detailed-routed for one iteration on 8 threads. It
+finished that iteration with no DRT-0255 (7,901 ordinary violations after
+iteration 0, which later iterations repair), where the original run had
+stopped with 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lane 0 column x
+     - DRT-0255 in iteration 0
+   * - tile-route-1
+     - 0.540 um
+     - 14, routing stopped
+   * - scratch, from tile-route-1's global route
+     - 0.570 um
+     - 0

@@ -50,3 +50,30 @@ if {[llength $missing] > 0} {
   utl::error FLW 946 "[llength $missing] of $checked SRAM straps missing on M7"
 }
 utl::info FLW 947 "$checked SRAM straps on M7, none missing"
+
+# BUMP STRAPS
+# The M9 straps carry the bumps, VDD centred at 15 + 30k um and VSS at 30k um.
+set offsets {VDD 0.5 VSS 0.0}
+set pitch [ddbp::dbu $ddbp::bump_pitch]
+set off_grid 0
+set counted 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set expected [expr {round(([dict get $offsets $net] * $pitch))}]
+      if {($centre - $expected) % $pitch != 0} {
+        utl::warn FLW 948 "$net M9 strap centred at [ddbp::microns $centre] um is off the bump grid"
+        incr off_grid
+      }
+      incr counted
+    }
+  }
+}
+if {$off_grid > 0 || $counted == 0} {
+  utl::error FLW 949 "$off_grid of $counted M9 straps off the bump grid"
+}
+utl::info FLW 944 "$counted M9 straps on the bump grid"

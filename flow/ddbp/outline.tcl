@@ -1,28 +1,29 @@
 namespace eval ddbp {
   variable site_width 0.054
   variable row_height 0.27
-  variable tile_margin 6.0     ;# free strip left and right of a tile
-  variable channel_height 12.0 ;# routing channel under a row of tiles
+  variable tile_margin 6.0     ;# free strip left and right of a tile, at most
+  variable channel_height 12.0 ;# routing channel under a row of tiles, at most
   variable core_inset 0.54     ;# two rows between the die edge and the rows
   variable slot_columns 6
   variable slot_rows 2
   variable logic_columns 3     ;# upper-row columns inside the die; the lower row spans all six
 
-  proc grid_up {value grid} {
-    return [expr {ceil($value / $grid - 1e-9) * $grid}]
+  proc grid_down {value grid} {
+    return [expr {floor($value / $grid + 1e-9) * $grid}]
   }
 
   # Slot {width height margin channel} for a tile of the given size. The margin
-  # and channel are rounded up to whole sites and rows, so that every tile
-  # origin and the inner corner sit on the placement grid.
+  # and channel are rounded down to whole sites and rows, so that every tile
+  # origin and the inner corner sit on the placement grid and no channel
+  # between tiles is wider than 12 um.
   proc slot_size {tile_width tile_height} {
     variable site_width
     variable row_height
     variable tile_margin
     variable channel_height
-    set margin [grid_up $tile_margin $site_width]
-    set width [grid_up [expr {$tile_width + 2 * $margin}] $site_width]
-    set height [grid_up [expr {$tile_height + $channel_height}] $row_height]
+    set margin [grid_down $tile_margin $site_width]
+    set width [grid_down [expr {$tile_width + 2 * $margin}] $site_width]
+    set height [grid_down [expr {$tile_height + $channel_height}] $row_height]
     return [list $width $height $margin [expr {$height - $tile_height}]]
   }
 

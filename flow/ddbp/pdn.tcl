@@ -17,6 +17,7 @@ foreach box [ddbp::sram_boxes $::env(TILE_SRAMS)] {
   lappend columns [expr {($x0 + $x1) / 2}]
 }
 set columns [lsort -real -unique $columns]
+# A stripe's offset places its centre line.
 if {[llength $columns] != 2} {
   utl::error FLW 940 "SRAM columns at {$columns}, two expected"
 }
@@ -24,7 +25,7 @@ lassign $columns left right
 set m7_width 0.544
 set m7_spacing 0.576 ;# VDD to VSS edge, 9 M7 tracks
 set m7_pitch [expr {($right - $left) / round(($right - $left) / $ddbp::m7_target_pitch)}]
-set m7_offset [expr {$left - $m7_spacing / 2 - $m7_width}]
+set m7_offset [expr {$left - $m7_spacing / 2 - $m7_width / 2}]
 utl::info FLW 941 [format "M7 over each tile from %.3f at a pitch of %.4f, SRAM columns at %.3f and %.3f" \
   $m7_offset $m7_pitch $left $right]
 
@@ -49,9 +50,9 @@ add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {1
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {10.8} -offset {0.513}
 add_pdn_stripe -grid {core} -layer {M7} -width $m7_width -spacing $m7_spacing -pitch {10.8} -offset {1.0}
 add_pdn_stripe -grid {core} -layer {M8} -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-  -pitch $m8_pitch -offset [expr {$ddbp::m8_first - $m8_width / 2 - $core_y}] -starts_with POWER
+  -pitch $m8_pitch -offset [expr {$ddbp::m8_first - $core_y}] -starts_with POWER
 add_pdn_stripe -grid {core} -layer {M9} -width $m9_width -spacing [expr {$ddbp::bump_pitch / 2 - $m9_width}] \
-  -pitch $ddbp::bump_pitch -offset [expr {$ddbp::bump_pitch / 2 - $m9_width / 2 - $core_x}] -starts_with POWER
+  -pitch $ddbp::bump_pitch -offset [expr {$ddbp::bump_pitch / 2 - $core_x}] -starts_with POWER
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
