@@ -46,6 +46,8 @@ $(foreach design,$(DESIGNS),$(eval $(call design_rules,$(design))))
 include flow/ddbp/rules.mk
 include flow/ddbp_tile/rules.mk
 include flow/handoff.mk
+include tests/signoff/rules.mk
+include tests/xsim/rules.mk
 
 # MODEL
 MODEL_DIR := build/model

@@ -476,12 +476,16 @@ Power: tiles have M1 and M2 rails, M5 and M6 straps, and M5 straps over each
 SRAM to its M4 pins, with supply pins on M6. The top adds M7 straps over the
 tiles to their M6 pins, a VDD and a VSS M7 strap over every SRAM column, and
 M8 and M9 straps above. The package has VDD and VSS bumps over the block at a
-30 um pitch for each rail, offset by half a pitch. The 2% static IR limit per
-rail is shared as 0.6% in the tile and 1.4% at the top. The tile is fed at the
-points where the top's M7 straps land on its M6 pins, and the top at the bump
-points on its M9 straps, with each tile loaded by the current of its own run
-(six SRAMs at 6 mW and its logic). Tiles route signals on M1 to M6 and the top
-on M1 to M7. M8 and M9 carry only power.
+30 um pitch for each rail, offset by half a pitch. A bump is a 16 um pad, too
+wide for the two rails to share a row at 15 um, so the rails are offset in
+both directions, with VDD bumps at (15 + 30i, 15 + 30j) um and VSS bumps at
+(30i, 30j) um from the die origin, each over an M9 and an M8 strap of its own
+rail. Only bumps whose pads lie wholly over the die feed the top. The 2%
+static IR limit per rail is shared as 0.6% in the tile and 1.4% at the top.
+The tile is fed at the points where the top's M7 straps land on its M6 pins,
+and the top at the bump points on its M9 straps, with each tile loaded by the
+current of its own run (six SRAMs at 6 mW and its logic). Tiles route signals
+on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 
 Timing
 ------

@@ -1,4 +1,4 @@
-include = "signoff/ddbp.limits.toml"
+include = ["signoff/ddbp.limits.toml", "signoff/ddbp.power.toml"]
 design = "designs/ddbp.json"
 
 [files]

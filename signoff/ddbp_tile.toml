@@ -1,4 +1,4 @@
-include = "signoff/ddbp_tile.limits.toml"
+include = ["signoff/ddbp_tile.limits.toml", "signoff/ddbp_tile.power.toml"]
 design = "designs/ddbp_tile.json"
 
 [files]
