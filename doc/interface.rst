@@ -117,7 +117,8 @@ Patch stream
 
 ``patch_tdata`` carries voxels ``2j`` and ``2j + 1`` of a row in beat ``j``
 ([31:0] and [63:32]), rows 0 to ``32 x LANES - 1`` in order, and
-``patch_tlast`` is high on the last beat of the patch only. The drain can
+``patch_tlast`` is high on the last beat of the patch only, and low from
+reset until the first beat. The drain can
 hold ``patch_tvalid`` high while ``patch_tready`` is low for any time, and
 loses no beat.
 

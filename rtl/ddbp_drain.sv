@@ -151,7 +151,17 @@ module ddbp_drain (
 
   always_ff @(posedge clk) begin
     if (output_load) begin
-      {patch_tlast, patch_tdata} <= buffer[read_pointer];
+      patch_tdata <= buffer[read_pointer][63:0];
+    end
+  end
+
+  // The last flag is reset with the stream, so that no control output is
+  // unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      patch_tlast <= 1'b0;
+    end else if (output_load) begin
+      patch_tlast <= buffer[read_pointer][64];
     end
   end
 
