@@ -519,10 +519,14 @@ Timing
      - ``clk``
      - 0, 500 ps
      - -
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (func)
+   * - ``scan_in``, ``scan_en``, ``test_mode`` (func)
      - ``clk``
      - 0, 500 ps
-     - 0, 500 ps
+     - -
+   * - ``scan_out`` (func)
+     - ``clk``
+     - -
+     - 0, 0 ps
    * - every port but ``clk`` (shift)
      - ``clk``
      - 0, 2,000 ps
@@ -539,6 +543,10 @@ Timing
 * ``scan_en`` and ``test_mode`` are held by case analysis in the sign-off
   constraints of each mode, and left free in the flow's own constraints so
   that no clock gate has its test enable tied high during repair.
+* In ``func`` a ``scan_out`` bit follows the last register of a tile chain
+  and is not read outside the block, so it gets the whole period (an output
+  delay of 0) and keeps its hold check. A budget of 500 ps would have to be
+  met from the farthest tile to the bottom edge, about 300 um.
 * SLVT is at most 28% of the cells at each level. Flops and clock buffers are
   LVT.
 * The closed design aims for 25 ps of setup margin at SS, which leaves room

@@ -17,11 +17,16 @@ name = "lite_phase"
 modes = ["func"]
 input_ns = [0.0, 0.500]
 
+# A scan_out bit is not read outside the block in func, so it has the whole period.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "test_mode"

@@ -16,4 +16,5 @@ set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*value
 if {![regexp $pattern $text -> insertion]} {
   utl::error FLW 960 "$view has no clock-tree path"
 }
-utl::info FLW 961 "tile clock pins are sinks with $insertion ns of insertion delay at SS"
+regexp {time_unit\s*:\s*"1?([a-z]+)"} $text -> unit
+utl::info FLW 961 "tile clock pins are sinks with $insertion $unit of insertion delay at SS"
