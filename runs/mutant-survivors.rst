@@ -24,7 +24,16 @@ The sign-off mutants check passed at both levels on the bench of commit
        finish, so this rests on that argument
    * - ``ddbp_tile`` 29
      - stepper ``start`` stuck at 1 in the logic of ``active``, lane 1
-     - of the same kind as 28, not analysed separately yet
+     - no test can catch it. The mutant sets ``active`` at every lane clock
+       edge out of reset, so the stepper goes on making boundaries after
+       local row 3 instead of stopping there. Those boundaries queue behind
+       the 516 that the view needs, which are made in the same cycles as
+       without the mutant, and the merge takes no boundary once its own last
+       row has ended. The next ``start`` clears both valid bits of the queue
+       and reloads the walk, and a reset still clears ``active`` first, so
+       every view begins from the same state. With the mutant written by hand
+       into every lane the bench passes all twelve runs, and no formal run
+       was made
    * - ``ddbp_tile`` 6
      - ``tile_id_q[2]`` inverted
      - the tile is tested through the top, where the mutant is in all eight
@@ -40,5 +49,14 @@ survivor at the top, ``ddbp`` 2: a bit of the tile-to-arm map inverted, so
 tile 5 takes its geometry from another arm's copy. The copies hold equal
 values every cycle by construction, so no input can show it.
 
-A known weakness remains: no run checks that ``test_mode`` also blocks the
-SRAM read enables, because the drain's held read data is not specified.
+Run ``steep`` now also drains a patch with ``test_mode`` high. Every bank
+then keeps the word of its last read on its output, so each row must leave as
+one repeated word, whatever that word is. With ``&& !test_mode`` removed by
+hand from the bank 0 read enable, the run fails at edge 37,257 (patch 4, row
+0, beat 1 differs from beat 0).
+
+The window read enable is still not checked. The window is read only by a
+running view, whose bank writes ``test_mode`` also blocks, so its read data
+reaches the patch only when ``test_mode`` falls in the middle of a view, and
+then it depends on the held word. The bench passes with the window's
+``&& !test_mode`` removed by hand.
