@@ -47,6 +47,7 @@ include flow/ddbp/rules.mk
 include flow/ddbp_tile/rules.mk
 include flow/handoff.mk
 include tests/signoff/rules.mk
+include tests/signoff/flat.mk
 include tests/xsim/rules.mk
 
 # MODEL

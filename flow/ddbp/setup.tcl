@@ -22,6 +22,13 @@ namespace eval ddbp {
     7 {0 6}
   }
 
+  # CLOCK
+  variable lite_gate u_clock_reset.u_lite_gate.u_cell
+  variable spine_master BUFx12f_ASAP7_75t_L
+  variable spine_reach 60.0       ;# longest wire between spine buffers, um
+  variable delay_master BUFx4_ASAP7_75t_L
+  variable balance_tolerance 15.0 ;# ps at SS, about half a delay buffer
+
   # PINS
   variable view_layer M4
   variable view_pitch_tracks 4

@@ -32,14 +32,14 @@ $(flat_session_targets): flat-timing-%:
 	FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(call flat_spef,$(call flat_corner,$*)) \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v FLAT_TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/$(call flat_spef,$(call flat_corner,$*)) \
 	FLAT_WORK=$(FLAT_TIMING_DIR)/$* FLAT_LIBS="$$libs" \
-	timeout $(FLAT_TIMEOUT) sta -no_splash -no_init -threads $(FLAT_THREADS) -exit tests/signoff/flat_timing.tcl \
+	timeout --foreground $(FLAT_TIMEOUT) sta -no_splash -no_init -threads $(FLAT_THREADS) -exit tests/signoff/flat_timing.tcl \
 		> $(FLAT_TIMING_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	echo "sta exit $$status after $$(( $$(date +%s) - start )) s" >> $(FLAT_TIMING_DIR)/$*.log; \
 	exit $$status
 
-# The four sessions run side by side. Each log must end in its result line,
-# and the line is judged here again rather than by the script's verdict alone.
+# The four sessions run side by side. Each log must hold its result line,
+# which is judged here again rather than by the script's verdict alone.
 check-flat-timing:
 	@missing=0; \
 	for file in $(flat_inputs); do \

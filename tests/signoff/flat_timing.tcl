@@ -29,18 +29,17 @@ set sram_cell fakeregfile_128x64
 file mkdir $work/liberty
 
 # LIBRARIES
-# The kit's clock gates give CLK to GCLK a falling arc with a 'when' and a
-# rising arc without one. Where scan_en or test_mode holds a gate open, that
-# condition is true and OpenSTA then disables the rising arc, so every register
-# behind the gate would lose its clock in shift mode. The condition is dropped
-# from a copy of each such file.
+# The condition on the clock gates' falling CLK to GCLK arc is dropped from a
+# copy of the Liberty file. Where scan_en or test_mode holds a gate open the
+# condition is true, and OpenSTA then disables the rising arc, which would
+# leave every register behind the gate unclocked in shift mode.
 suppress_msg 1212
+set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
 foreach lib $libs {
   set channel [open $lib rb]
   if {[string match *.gz $lib]} { zlib push gunzip $channel }
   set text [read $channel]
   close $channel
-  set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
   if {[regsub -all $pattern $text {\1} text]} {
     set lib $work/liberty/[file rootname [file tail [string map {.gz ""} $lib]]].lib
     set channel [open $lib w]
@@ -56,6 +55,7 @@ read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design -no_black_boxes $top_cell
 
+# Tile copies
 set tiles {}
 foreach instance [get_cells *] {
   if {[get_property $instance ref_name] eq $tile_cell} { lappend tiles [get_full_name $instance] }
@@ -64,8 +64,8 @@ if {![llength $tiles]} { error "$top_cell holds no instance of $tile_cell" }
 puts "tile copies: [llength $tiles] ([join $tiles {, }])"
 
 # PARASITICS
-# A flat layout with slashes in its names gets another divider in the SPEF
-# header. The network must split paths with the same one while it is read.
+# Each SPEF is read with the network split at the file's own divider, because
+# a flat layout with slashes in its names gets another one in the header.
 proc read_parasitics {spef {path ""}} {
   set channel [open $spef r]
   set divider /
@@ -91,13 +91,14 @@ proc read_all_parasitics {} {
 read_all_parasitics
 
 # CONSTRAINTS
-# The port budgets in the SDC measure the mean clock arrival, so the tree
-# counts as built and the parasitics are read before it.
+# The tree counts as built and the parasitics are read ahead of the SDC,
+# because its port budgets measure the mean clock arrival.
 set ::clock_tree_built 1
 cd $root
 source $sdc
 cd $work
 
+# Clocks and checks
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
@@ -105,25 +106,27 @@ set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# The SRAM Liberty is typical only, so its delays carry 10% instead of 5%.
+# The SRAM view is typical only, so its instances take 10% derates, not 5%.
 set srams [get_lib_cells -quiet */$sram_cell]
 if {![llength $srams]} { error "no Liberty cell $sram_cell" }
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
+# Port budget references
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin
   puts "port budgets of $clock count from $pin"
 }
 
-# An arrival asked for by the SDC freezes each net's reduced load model, and a
-# later set_load would not reach it. The parasitics are read again to avoid
-# timing with such a stale model.
+# The parasitics are read again after the SDC. Once it has asked for an
+# arrival, each net keeps its reduced load model, which a later set_load
+# would not reach.
 read_all_parasitics
 
 # ANNOTATION
-# Drivers with no load (unused inputs, the tree's dummy loads) have no
-# parasitics to carry and are left out of the count.
+# Drivers without a load (unused inputs, the tree's dummy loads) are left out
+# of the count, since they have no parasitics to carry. A net is counted at
+# its driver's level.
 proc loads {pin} {
   set count 0
   foreach vertex [$pin vertices] {
@@ -136,14 +139,15 @@ proc loads {pin} {
   return $count
 }
 
-report_worst_slack -max
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing(top) 0
 set missing(tile) 0
 set unloaded 0
 set counted 0
 foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> number]} {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
     incr counted
     continue
   }
@@ -155,6 +159,7 @@ foreach line [split $annotation \n] {
     incr unloaded
     continue
   }
+  set name [get_full_name $pin]
   set level [expr {[lsearch -exact $tiles [lindex [split $name /] 0]] >= 0 ? "tile" : "top"}]
   incr missing($level)
   if {$missing($level) <= 20} { puts "unannotated $level net at $name" }
@@ -179,7 +184,6 @@ report_checks -path_delay min -format full_clock_expanded -fields {slew cap inpu
 report_checks -path_delay max -group_path_count 20 -format end -digits 1
 report_checks -path_delay min -group_path_count 20 -format end -digits 1
 report_clock_latency -include_internal_latency -digits 1
-report_tns -digits 1
 
 # RESULT
 set unit [sta::unit_scale_abbrev_suffix time]
