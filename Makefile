@@ -3,8 +3,9 @@ OPENROAD ?= openroad
 DESIGNS := ddbp_tile ddbp
 
 # The platform assigns DONT_USE_CELLS outright, so an addition only holds from
-# the command line. DFFHQx4 is kept out so that flops stay in the DFFHQN family.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# the command line. DFFHQx4 is kept out so that flops stay in the DFFHQN family,
+# and the LVT lockup latches of the top's chains stay as they are placed.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DFFHQx4*
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \

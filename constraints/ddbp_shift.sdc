@@ -2,6 +2,15 @@ set ::ddbp_period 10000
 set ::ddbp_lite 0
 source [file join [file dirname [info script]] ddbp_clocks.sdc]
 
+# LITE CLOCK
+# With scan_en held high OpenSTA passes no edge through the lite gate, which
+# leaves the lite registers untimed, and with them the scan inputs they feed
+# and the lockup latches on their net. The gate output carries a copy of clk.
+create_generated_clock -name lite_clk -source [get_ports clk] -divide_by 1 \
+  [get_pins u_clock_reset.u_lite_gate.u_cell/GCLK]
+set_clock_uncertainty -setup 30 [get_clocks lite_clk]
+set_clock_uncertainty -hold 8 [get_clocks lite_clk]
+
 # MODE
 # Scan shift holds the scan enable and test mode high, so every register,
 # those behind the lite gate too, shifts on clk.

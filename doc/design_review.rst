@@ -27,8 +27,9 @@ First review
      - ``clk``, ``scan_en`` and ``test_mode`` go to buffer trees without a
        register, and the scan ends are the chain ends
      - scan shift simulation through every chain (``make
-       ddbp_tile-scan-shift``): passes on the tile after the tree; the top's
-       chains are not inserted yet
+       ddbp_tile-scan-shift``, ``make ddbp-scan-shift``): passes on the tile
+       after the tree and on the placed top with all 32 chains (883 to 885
+       stages), and fails on a copy with one chain broken
    * - R2
      - With 80 x 112 um tiles and 12 um channels the notch was 276 x 112 um
        against a quarter of 270 x 124 um, and the view pins met the side of a

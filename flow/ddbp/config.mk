@@ -50,6 +50,7 @@ export SYNTH_ARGS = -noabc
 export DIE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl die $(TILE_LEF))
 export CORE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl core $(TILE_LEF))
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/grid_check.tcl
 export TILE_SRAMS = $(VIEWS_DIR)/ddbp_tile_srams.txt
@@ -64,6 +65,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/chains.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
 # CLOCK TREE

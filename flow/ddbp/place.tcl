@@ -28,8 +28,8 @@ proc ddbp::report_placed {} {
   # Every path between a top register and a tile register must take at most
   # 60% of the period at the slow corner. Ports that run straight to the
   # tiles (scan_en, test_mode and scan_in) are left out.
-  set top_registers [all_registers -clock_pins]
-  set top_inputs [all_registers -data_pins]
+  set top_registers [all_registers -edge_triggered -clock_pins]
+  set top_inputs [all_registers -edge_triggered -data_pins]
   set period [get_property [get_clocks clk] period]
   set limit [expr {0.6 * $period}]
   puts [format "\nFlight paths at the slow corner, limit %.1f ps (60%% of %.1f ps)" $limit $period]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
 
 namespace eval ddbp {
   # Removes the cells that drove a net which has lost its loads, back to the
@@ -39,40 +40,16 @@ namespace eval ddbp {
   set band [expr {2 * $row_height}]
 
   # FLOPS BY PLACE
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      lappend flops [list $inst [microns $x] [microns $y]]
-    }
-  }
-  set flops [lsort -real -index 1 $flops]
-  set total [llength $flops]
+  set flops [scan_flops]
 
   # CHAINS
   # Each chain takes an upright strip of equal flop count. It climbs the left
   # half of its strip and comes back down the right half, snaking across bands
   # of two rows, so that both ends lie near the pins on the bottom edge.
-  set first 0
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
-    set strip [lrange $flops $first [expr {$first + $length - 1}]]
-    incr first $length
-
-    set middle [expr {$length / 2}]
-    set order {}
-    foreach half [list [lrange $strip 0 [expr {$middle - 1}]] [lrange $strip $middle end]] direction {1 -1} {
-      set keyed {}
-      foreach flop $half {
-        lassign $flop inst x y
-        set row [expr {int(floor($y / $band))}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list [expr {$direction * $row}] $along $inst]
-      }
-      foreach flop [lsort -real -index 0 [lsort -real -index 1 $keyed]] {
-        lappend order [lindex $flop 2]
-      }
-    }
+  set chain 0
+  foreach strip [even_runs $flops $chain_count] {
+    set length [llength $strip]
+    set order [snake_and_return $strip $band]
 
     # Input buffer at the scan_in pin
     set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -110,6 +87,7 @@ namespace eval ddbp {
     set start [lindex $order 0]
     set end [lindex $order end]
     utl::info FLW 940 [format "chain %d: %d flops from %s to %s" $chain $length [$start getName] [$end getName]]
+    incr chain
   }
 
   # CHECK

@@ -1,8 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # SRAM CLOCK PINS
-# Each SRAM takes the leaf net of the ungated register tree whose buffer is
-# nearest its pin edge, so that its clock arrives with the registers.
+# Each SRAM gets a clock buffer of its own beside its clock pins, of the
+# same cell as the leaf buffer of the ungated register tree nearest them, and
+# driven by that leaf buffer's input net. Its clock then arrives with the
+# registers of that leaf. Hung on the leaf net itself, the two 25 fF clock
+# pins and up to 40 um of wire held one SRAM's clock 110 ps behind the
+# registers at FF, beyond what hold repair could mend.
 namespace eval ddbp {
   set block [ord::get_db_block]
 
@@ -15,27 +19,41 @@ namespace eval ddbp {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        dict set leaves $net [list [microns $x] [microns $y]]
+        dict set leaves $net [list [$iterm getInst] [microns $x] [microns $y]]
       }
     }
   }
 
   foreach inst [instances_of $sram_master] {
-    lassign [pin_edge $inst] x0 y0 x1 y1
+    lassign [[$inst findITerm rclk] getAvgXY] found pin_x pin_y
+    set pin_x [microns $pin_x]
+    set pin_y [microns $pin_y]
     set best ""
     foreach {net place} $leaves {
-      lassign $place x y
-      set distance [expr {abs($x - $x0) + abs($y - ($y0 + $y1) / 2)}]
+      lassign $place driver x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best $driver
         set best_distance $distance
       }
     }
+
+    # The buffer stands just outside the pin edge, in the hold-buffer strip.
+    set outward [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
+    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_[incr sram_clock_count]]
+    $buffer setLocation [dbu [expr {$pin_x + $outward * $sram_clock_reach}]] [dbu $pin_y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set clock_net [odb::dbNet_create $block [$buffer getName]_out]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
     foreach pin {rclk wclk} {
-      [$inst findITerm $pin] connect $best
+      [$inst findITerm $pin] connect $clock_net
     }
-    utl::info FLW 952 [format "%s clocked from %s, %.1f um away" [$inst getName] [$best getName] $best_distance]
+    utl::info FLW 952 [format "%s clocked by %s beside the input of %s, %.1f um away" \
+      [$inst getName] [$buffer getName] [$best getName] $best_distance]
   }
+  detailed_placement
 }
 
 # PORT BUDGETS

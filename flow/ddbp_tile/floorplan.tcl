@@ -22,6 +22,31 @@ namespace eval ddbp {
     [snap_down [expr {($core_y0 + $core_y1 - $sram_height) / 2}] $row_height] \
     [expr {$core_y1 - $sram_height}]]
 
+  # The signal pins are 24 nm squares on M4, three tracks apart. A pin whose
+  # centre is off the M4 track grid is met by wires that cover half of it,
+  # and detailed routing then fills the pin edge with spacing and rectangle
+  # errors (runs/tile-first-route.rst). Each macro moves by whole rows, up
+  # from the bottom, down from the top and down from the middle, until its
+  # pin centres lie on M4 tracks.
+  set pin_box [lindex [[lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
+  set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set m4_origin [lindex $m4_tracks 0]
+  set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+  set aligned {}
+  foreach y $slot_y direction {1 -1 -1} {
+    set y [dbu $y]
+    set rows 0
+    while {($y + $pin_centre - $m4_origin) % $m4_pitch != 0} {
+      set y [expr {$y + $direction * [dbu $row_height]}]
+      if {[incr rows] > 16} {
+        utl::error FLW 915 "no row puts the SRAM pins on M4 tracks"
+      }
+    }
+    lappend aligned [microns $y]
+  }
+  set slot_y $aligned
+
   # A vertical track that runs through the signal pins of a column draws every
   # pin access onto that one track, and detailed routing then finds no path at
   # the pin edge (runs/tile-first-route.rst). Each column moves inwards by the

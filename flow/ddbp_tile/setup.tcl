@@ -10,6 +10,7 @@ namespace eval ddbp {
   # 144 input pins x 5 BUFx2 (0.073 um2) is 52 um2 a macro, a strip of 1.6 um
   # along the 33.6 um edge when packed, so 3 um leaves room for legalisation.
   variable buffer_strip 3.0
+  variable sram_clock_reach 1.5 ;# SRAM clock buffer from the pin edge, past the 1 um halo
 
   # PINS
   variable pin_layer M3

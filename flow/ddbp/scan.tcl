@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] .. lib scan.tcl]
+
+ddbp::swap_scan_flops scan_en
