@@ -60,3 +60,38 @@ stopped with 14.
    * - scratch, from tile-route-1's global route
      - 0.570 um
      - 0
+
+Second route: pins off the M4 tracks
+------------------------------------
+
+With the columns clear of the vertical tracks, the second route (run
+tile-route-2) met no DRT-0255 but converged slowly: 8,046 violations after
+the first iteration and still 2,831 after the seventh, every one of them
+within 2 um of an SRAM pin edge, on both columns, mostly on M4 and M5
+(``Metal Spacing``, ``Rect Only``, ``eolKeepOut``). The pin centres were
+12 nm off the M4 track grid (pin centre 60 nm above the macro origin, macros
+at y = 0.54, 37.53 and 74.94 um, tracks at 12 + 48k nm), so every wire that
+met a pin covered only half of it. The route was stopped.
+
+The floorplan now moves each macro by whole rows until its pin centres lie on
+M4 tracks: up from the bottom, down from the middle and the top, which puts
+the macros at y = 2.16, 36.72 and 74.40 um. Each SRAM also got a clock buffer
+of its own in the same rerun: hung on a leaf net of the register tree, the
+lane 1 window SRAM's clock had arrived 110 ps after its registers at FF, and
+global-route repair left its read enable 39.8 ps short of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - iteration 0
+     - iteration 1
+     - iteration 6
+   * - tile-route-2, pins off track
+     - 8,046
+     - 3,764
+     - 2,831
+   * - tile-route-3, pins on track
+     - 4,677
+     - 401
+     -

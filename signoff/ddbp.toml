@@ -62,3 +62,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
+
+# The lockup latch between each chain's top segment and its tile chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain crosses from the top's clock tree into a tile's; transparent while the clock is low"
