@@ -20,12 +20,11 @@ set_input_delay {*}$outside -max 500 [get_ports {rst_n lite_phase}]
 # SCAN PORTS
 # In func the chain ends carry functional registers. The inputs get the patch
 # stream's budget. A scan_out bit comes straight from a tile chain, up to
-# 300 um away, and is not read outside the block in func, so it gets the
-# whole period.
+# 300 um away, and is not read outside the block in func, so it gets 100 ps.
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$outside -max 500 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 
 # AXI4-LITE
 set lite_outside [at_mean_arrival lite_clk]

@@ -526,7 +526,7 @@ Timing
    * - ``scan_out`` (func)
      - ``clk``
      - -
-     - 0, 0 ps
+     - 0, 100 ps
    * - every port but ``clk`` (shift)
      - ``clk``
      - 0, 2,000 ps
@@ -544,9 +544,9 @@ Timing
   constraints of each mode, and left free in the flow's own constraints so
   that no clock gate has its test enable tied high during repair.
 * In ``func`` a ``scan_out`` bit follows the last register of a tile chain
-  and is not read outside the block, so it gets the whole period (an output
-  delay of 0) and keeps its hold check. A budget of 500 ps would have to be
-  met from the farthest tile to the bottom edge, about 300 um.
+  and is not read outside the block, so its output budget is 100 ps and it
+  keeps its hold check. A budget of 500 ps would have to be met from the
+  farthest tile to the bottom edge, about 300 um.
 * SLVT is at most 28% of the cells at each level. Flops and clock buffers are
   LVT.
 * The closed design aims for 25 ps of setup margin at SS, which leaves room

@@ -17,11 +17,11 @@ name = "lite_phase"
 modes = ["func"]
 input_ns = [0.0, 0.500]
 
-# A scan_out bit is not read outside the block in func, so it has the whole period.
+# A scan_out bit is not read outside the block in func, so it has 100 ps.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "scan_*"
