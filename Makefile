@@ -113,6 +113,11 @@ ci:
 # PICTURES
 # The committed pictures in doc/images are these, scaled down for the README.
 .PHONY: doc-images
+# The routed pictures are the flow's own final report images.
+final_image = build/$(1)/reports/asap7/$(1)/base/final_all.webp.png
+
 doc-images: ddbp_tile-image ddbp-picture
 	convert build/ddbp_tile/ddbp_tile_place.png -resize 400x -colors 64 doc/images/ddbp_tile_place.png
 	convert build/ddbp/ddbp_place_cells.png -resize 600x -colors 64 doc/images/ddbp_place.png
+	convert $(call final_image,ddbp_tile) -resize 400x -colors 64 doc/images/ddbp_tile_route.png
+	convert $(call final_image,ddbp) -resize 600x -colors 64 doc/images/ddbp_route.png
