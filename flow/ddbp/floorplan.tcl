@@ -94,6 +94,30 @@ namespace eval ddbp {
     utl::error FLW 935 "tiles placed: [lsort -integer $used], slots: [dict keys $tile_slots]"
   }
 
+  # Every tile pin must lie on a track of its layer, or the router finds no
+  # access to it from the channel.
+  set off_track 0
+  foreach inst [instances_of $tile_master] {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set layer [$box getTechLayer]
+      set grid [[ord::get_db_block] findTrackGrid $layer]
+      set centre [expr {[lindex [$inst getLocation] 0] + ([$box xMin] + [$box xMax]) / 2}]
+      set tracks [$grid getGridX]
+      set index [lsearch -sorted -integer -bisect $tracks $centre]
+      if {$index < 0 || [lindex $tracks $index] != $centre} {
+        incr off_track
+      }
+    }
+  }
+  if {$off_track > 0} {
+    utl::error FLW 936 "$off_track tile pins off the tracks of their layer"
+  }
+
   # PINS
   # place_pin -force_to_die_boundary moves a pin to the bounding box of the
   # die, which misses both inner edges of the L. The pins are given exact

@@ -1,5 +1,8 @@
 namespace eval ddbp {
   variable site_width 0.054
+  # Tile origins lie on whole sites and on the M3 track pitch (0.036 um), so
+  # that the tiles' M3 pins, placed on their own tracks, fall on the top's.
+  variable origin_grid 0.108
   variable row_height 0.27
   variable tile_margin 6.0     ;# free strip left and right of a tile, at most
   variable channel_height 12.0 ;# routing channel under a row of tiles, at most
@@ -13,16 +16,17 @@ namespace eval ddbp {
   }
 
   # Slot {width height margin channel} for a tile of the given size. The margin
-  # and channel are rounded down to whole sites and rows, so that every tile
-  # origin and the inner corner sit on the placement grid and no channel
-  # between tiles is wider than 12 um.
+  # and slot width are rounded down to the origin grid and the slot height to
+  # whole rows, so that every tile origin and the inner corner sit on the
+  # placement grid and no channel between tiles is wider than 12 um.
   proc slot_size {tile_width tile_height} {
     variable site_width
     variable row_height
     variable tile_margin
     variable channel_height
-    set margin [grid_down $tile_margin $site_width]
-    set width [grid_down [expr {$tile_width + 2 * $margin}] $site_width]
+    variable origin_grid
+    set margin [grid_down $tile_margin $origin_grid]
+    set width [grid_down [expr {$tile_width + 2 * $margin}] $origin_grid]
     set height [grid_down [expr {$tile_height + $channel_height}] $row_height]
     return [list $width $height $margin [expr {$height - $tile_height}]]
   }
