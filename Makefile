@@ -87,6 +87,12 @@ early-ddbp: ddbp-synth
 signoff_run = signoff run signoff/$(1).toml --record -j $(SIGNOFF_CORES)
 SIGNOFF_LOGS := build/signoff-logs
 
+# The project's own checks on the final databases. The IR sum and flat timing
+# read both levels' runs, so they follow the top's.
+OWN_CHECKS := check-slvt check-floorplan-targets check-four-state check-four-state-broken \
+	ddbp_tile-scan-shift ddbp_tile-scan-shift-broken ddbp-scan-shift ddbp-scan-shift-broken
+final_stages := SCAN_STAGE=6_final TOP_SCAN_STAGE=6_final
+
 .PHONY: signoff signoff-ddbp_tile signoff-ddbp
 signoff-ddbp_tile: $(call results,ddbp_tile)/6_final.odb
 	$(call signoff_run,ddbp_tile)
@@ -98,7 +104,7 @@ signoff:
 	$(MAKE) ddbp_tile-finish
 	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/levels tests/steps.sh "signoff-ddbp_tile" "ddbp-finish"; \
 	levels=$$?; \
-	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/top tests/steps.sh "signoff-ddbp" "$(OWN_CHECKS)"; \
+	$(final_stages) STEPS_LOG_DIR=$(SIGNOFF_LOGS)/top tests/steps.sh "signoff-ddbp check-ir-sum check-flat-timing" "$(OWN_CHECKS)"; \
 	top=$$?; \
 	[ $$levels -eq 0 ] && [ $$top -eq 0 ]
 
