@@ -78,6 +78,9 @@ export HOLD_SLACK_MARGIN = 10
 # The flow unsets SDC_FILE before the clock tree hook reads the constraints again.
 export TOP_SDC_FILE = $(SDC_FILE)
 
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
+
 # RUN
 export NUM_CORES = 4
 export SKIP_REPORT_METRICS = 1
