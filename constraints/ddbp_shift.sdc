@@ -19,10 +19,34 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT BUDGETS
+# The AXI4-Lite ports count from the lite registers, as in func, since they
+# are clocked by the lite gate in both modes.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
+set lite_outside [at_mean_arrival lite_clk]
+set inputs {}
+set lite_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[string match s_axil_* [get_full_name $port]]} {
+    lappend lite_inputs $port
+  } else {
+    lappend inputs $port
+  }
+}
+set outputs {}
+set lite_outputs {}
+foreach port [all_outputs] {
+  if {[string match s_axil_* [get_full_name $port]]} {
+    lappend lite_outputs $port
+  } else {
+    lappend outputs $port
+  }
+}
 set_input_delay {*}$outside -min 0 $inputs
 set_input_delay {*}$outside -max 2000 $inputs
-set_output_delay {*}$outside -min 0 [all_outputs]
-set_output_delay {*}$outside -max 2000 [all_outputs]
+set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -max 2000 $outputs
+set_input_delay {*}$lite_outside -min 0 $lite_inputs
+set_input_delay {*}$lite_outside -max 2000 $lite_inputs
+set_output_delay {*}$lite_outside -min 0 $lite_outputs
+set_output_delay {*}$lite_outside -max 2000 $lite_outputs
