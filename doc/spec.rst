@@ -551,3 +551,12 @@ Timing
   LVT.
 * The closed design aims for 25 ps of setup margin at SS, which leaves room
   for the kit-update ECO.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a076518, the last change to ``rtl/``. Both
+levels were built from it to GDS and taken through a whole sign-off run, and
+none of the open items calls for an RTL change. From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message.

@@ -57,14 +57,40 @@ sdc = ["constraints/ddbp_func.sdc"]
 name = "shift"
 sdc = ["constraints/ddbp_shift.sdc"]
 
+# A tile's scan inputs come from the top's lockup latches after stitching and
+# from the scan_in ports before it. The tile ignores them with scan_en low,
+# which its own equivalence check proves.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "ddbp_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after synthesis"
+reason = "scan chains are stitched after synthesis, through a lockup latch into each tile chain"
 
 # The lockup latch between each chain's top segment and its tile chain
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where each scan chain crosses from the top's clock tree into a tile's; transparent while the clock is low"
+
+# The interface ignores address bits 1:0, and no writable register field lies
+# above bit 3, so only the first byte's strobe is read.
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+  "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]",
+  "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]",
+  "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]",
+  "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+  "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+  "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+  "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+  "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"
+]
+reason = "address bits 1:0 are ignored and no writable register field lies above bit 3 (interface note, Registers)"
+
+# Every response is OKAY (interface note, AXI4-Lite).
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the register file answers every access with OKAY"
