@@ -30,7 +30,7 @@ endef
 $(foreach level,ddbp_tile ddbp,$(eval $(call handoff_level,$(level))))
 
 top_view_rule = $(call orfs,ddbp) WORK_HOME=$(HANDOFF_DIR)/work \
-	VIEW_SOURCE=$(CURDIR)/$(call results,ddbp)/6_final.odb VIEWS_DIR=$(HANDOFF_DIR)/ddbp \
+	VIEW_SOURCE=$(CURDIR)/$(call results,ddbp)/6_final.odb VIEW_OUT=$(HANDOFF_DIR)/ddbp \
 	VIEW_SDC=$(CURDIR)/flow/ddbp/views.sdc \
 	RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4'
 

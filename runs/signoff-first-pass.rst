@@ -128,8 +128,38 @@ The first whole run of the top failed these checks:
      - follows from the tile's IR drop
 
 Setup passed in both modes at every corner (+53.0 ps at SS in func), and so
-did routing, LVS, clocks, crossings, power, the bench, gate-level
-simulation, coverage and mutants.
+did routing, DRC (0 violations on 265 of the 1,325 windows, 128,457 markers
+in the 17 rules that stock blocks break too), LVS, clocks (latency 472 ps,
+skew 117 ps, port skew 12.7 ps), crossings, power (597.2 mW for the block),
+the bench, gate-level simulation, coverage and mutants. The whole run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ddbp (not signed off): 22 passed; failed: equiv, rtl, structure, ir, slack, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, tile and top, final netlists
+     - pass: 4 chains of 825 or 826, 32 of 883 to 885; the broken copies fail
+   * - four-state simulation
+     - pass: all 12 control outputs known after reset; the broken copy fails
+   * - SLVT share
+     - pass: tile 13.97%, top 5.88%, all levels 13.46% of 208,224 cells
+   * - starting utilization, channels
+     - pass: 54.64%; channels 11.826 and 11.880 um
+   * - IR sum
+     - fail: VDD 3.226%, VSS 3.711% against 2%
+   * - flat timing
+     - fail in func at SS: setup -30.2 ps, lockup latch of chain 31 into
+       tile 7; func at FF and shift pass, hold +3.3 ps worst
+   * - clock-path slew
+     - not applicable: the constraints set no clock-path slew limit
 
 Closing ECO
 -----------

@@ -9,7 +9,7 @@ TILE_VIEWS := $(VIEWS_DIR)/ddbp_tile.lef $(VIEWS_DIR)/ddbp_tile_srams.txt \
 	$(if $(filter 6_final,$(TILE_VIEW_STAGE)),$(VIEWS_DIR)/ddbp_tile.gds)
 
 view_rule = $(call orfs,ddbp_tile) WORK_HOME=$(VIEWS_DIR) \
-	VIEW_SOURCE=$(CURDIR)/$(call results,ddbp_tile)/$(TILE_VIEW_STAGE).odb VIEWS_DIR=$(VIEWS_DIR) \
+	VIEW_SOURCE=$(CURDIR)/$(call results,ddbp_tile)/$(TILE_VIEW_STAGE).odb VIEW_OUT=$(VIEWS_DIR) \
 	VIEW_SDC=$(CURDIR)/flow/ddbp_tile/views.sdc VIEW_EXTRA_TCL=$(CURDIR)/flow/ddbp_tile/srams.tcl \
 	RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4'
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # SRAM BOXES
 # The abstract covers the SRAMs, so their boxes are listed beside it for the
 # top's power grid, which puts straps over every SRAM column.
-set file [open [file join $::env(VIEWS_DIR) ddbp_tile_srams.txt] w]
+set file [open [file join $::env(VIEW_OUT) ddbp_tile_srams.txt] w]
 foreach inst [ddbp::instances_of $ddbp::sram_master] {
   set box [$inst getBBox]
   set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -31,9 +31,9 @@ if {$stage >= 4} {
 }
 
 # TIMING VIEW
-file mkdir $::env(VIEWS_DIR)
+file mkdir $::env(VIEW_OUT)
 set design [[ord::get_db_block] getName]
-set library [file join $::env(VIEWS_DIR) ${design}_$corner.lib]
+set library [file join $::env(VIEW_OUT) ${design}_$corner.lib]
 write_timing_model -library_name ${design}_$corner -cell_name $design $library
 
 # Before the clock tree is built, the model's clock-tree path holds the delay
@@ -57,9 +57,9 @@ if {$stage < 4} {
 # ABSTRACT
 # The abstract comes with the slow view. The level may add its own files.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $::env(VIEWS_DIR) $design.lef]
+  write_abstract_lef -bloat_occupied_layers [file join $::env(VIEW_OUT) $design.lef]
   if {[info exists ::env(VIEW_EXTRA_TCL)]} {
     source $::env(VIEW_EXTRA_TCL)
   }
 }
-utl::info FLW 921 "$design views for $corner from $::env(VIEW_SOURCE) in $::env(VIEWS_DIR)"
+utl::info FLW 921 "$design views for $corner from $::env(VIEW_SOURCE) in $::env(VIEW_OUT)"

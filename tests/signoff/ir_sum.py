@@ -57,7 +57,9 @@ def read_level(folder, supply):
     ir = report.get("checks", {}).get("ir")
     if ir is None or "ir" in report.get("not_run", []):
         fail(f"{path}: the ir check was not run")
-    if ir.get("status") not in ("pass", "fail"):
+    # An ir check whose miss stands in the pending list ends open, with its
+    # figures written as for a pass or a fail.
+    if ir.get("status") not in ("pass", "fail", "open"):
         fail(f"{path}: the ir check ended in {ir.get('status')}")
     drops = {}
     for rail, kind in RAILS.items():
