@@ -105,8 +105,10 @@ First review
      - medium
      - a VDD and a VSS M7 strap over every SRAM column, and the tile's IR fed
        where those straps land
-     - tile and top IR runs with those sources, and the IR sum script
-       (first full pass)
+     - tile and top IR runs with those sources, and the IR sum script: run
+       in the first full pass, which shows the drop where SRAM current enters
+       the tile (0.741% against the 0.6% share) and lists it as open
+       (runs/signoff-first-pass.rst)
 
 Second review
 -------------
@@ -153,7 +155,9 @@ Second review
      - medium
      - the top's run loads each tile's M6 pins with the current of the
        tile's own run (six SRAMs at 6 mW and its logic)
-     - top IR run and the IR sum script (first full pass)
+     - top IR run, in which each tile counts with the 74.0 mW of its own
+       run, and the IR sum script: run in the first full pass, both over
+       their limits and open (runs/signoff-first-pass.rst)
 
 Findings of this work
 ---------------------
