@@ -51,6 +51,7 @@ include flow/ir.mk
 include flow/kit.mk
 include flow/integration.mk
 include flow/eco.mk
+include flow/kit_eco.mk
 include tests/signoff/rules.mk
 include tests/signoff/flat.mk
 include tests/xsim/rules.mk

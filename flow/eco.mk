@@ -26,57 +26,61 @@ ECO_CAP_MARGIN := 10
 ECO_HOLD_MARGIN_ddbp := 5
 ECO_HOLD_MARGIN_ddbp_tile := 0
 
-eco_dir = build/$(1)/eco
-eco_results = build/$(1)/results/asap7/$(1)/eco
-eco_checks = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(call eco_dir,$(1))/$(2)check_$(mode)_$(corner).tsv))
+# A variant of the stage starts from any routed database of its level. Each
+# variant may give its sessions further settings (eco_settings_VARIANT_LEVEL)
+# and files that they read (eco_inputs_VARIANT_LEVEL).
+eco_dir = build/$(1)/$(2)
+eco_results = build/$(1)/results/asap7/$(1)/$(2)
+eco_checks = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(call eco_dir,$(1),$(2))/$(3)check_$(mode)_$(corner).tsv))
 
-# level, step, log name, input, output, further settings
-eco_session = $(call orfs,$(1)) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+# level, variant, step, log name, input, output, further settings
+eco_session = $(call orfs,$(1)) FLOW_VARIANT=$(2) $(eco_settings_$(2)_$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4' \
-	ECO_DIR=$(CURDIR)/$(call eco_dir,$(1)) ECO_STEP=$(2) RUN_LOG_NAME_STEM=eco_$(3) \
-	ECO_INPUT=$(CURDIR)/$(4) ECO_OUTPUT=$(CURDIR)/$(5) $(6) run
+	ECO_DIR=$(CURDIR)/$(call eco_dir,$(1),$(2)) ECO_STEP=$(3) RUN_LOG_NAME_STEM=$(2)_$(4) \
+	ECO_INPUT=$(CURDIR)/$(5) ECO_OUTPUT=$(CURDIR)/$(6) $(7) run
 
 eco_timing = ECO_CORNER=$(1) ECO_SPEF=$(CURDIR)/$(2) ECO_SDC=$(CURDIR)/$(3)
 
+# level, variant, start database, target
 define eco_rules
-.PHONY: $(1)-eco $(1)-eco-before
-$(1)-eco: $(call eco_results,$(1))/6_final.gds $(call eco_checks,$(1))
+.PHONY: $(4) $(4)-before
+$(4): $(call eco_results,$(1),$(2))/6_final.gds $(call eco_checks,$(1),$(2))
 
 # The same checks on the start database, for the figures before the ECO
-$(1)-eco-before: $(call eco_checks,$(1),start_)
+$(4)-before: $(call eco_checks,$(1),$(2),start_)
 
-$(call eco_dir,$(1))/6_final.spef: $(call results,$(1))/6_final.odb flow/lib/eco.tcl
+$(call eco_dir,$(1),$(2))/6_final.spef: $(3) flow/lib/eco.tcl $(eco_inputs_$(2)_$(1))
 	mkdir -p $$(@D)
-	$$(call eco_session,$(1),extract,1_extract,$$<,$$@)
+	$$(call eco_session,$(1),$(2),extract,1_extract,$$<,$$@)
 
-$(call eco_dir,$(1))/slow.odb: $(call results,$(1))/6_final.odb $(call eco_dir,$(1))/6_final.spef constraints/$(1)_func.sdc
-	$$(call eco_session,$(1),slow,2_slow,$$<,$$@,$$(call eco_timing,slow,$(call eco_dir,$(1))/6_final.spef,constraints/$(1)_func.sdc) \
+$(call eco_dir,$(1),$(2))/slow.odb: $(3) $(call eco_dir,$(1),$(2))/6_final.spef constraints/$(1)_func.sdc
+	$$(call eco_session,$(1),$(2),slow,2_slow,$$<,$$@,$$(call eco_timing,slow,$(call eco_dir,$(1),$(2))/6_final.spef,constraints/$(1)_func.sdc) \
 		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_$(1)) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN))
 
-$(call eco_dir,$(1))/slow.spef: $(call eco_dir,$(1))/slow.odb
-	$$(call eco_session,$(1),extract,3_extract,$$<,$$@)
+$(call eco_dir,$(1),$(2))/slow.spef: $(call eco_dir,$(1),$(2))/slow.odb
+	$$(call eco_session,$(1),$(2),extract,3_extract,$$<,$$@)
 
-$(call eco_dir,$(1))/fast.odb: $(call eco_dir,$(1))/slow.odb $(call eco_dir,$(1))/slow.spef
-	$$(call eco_session,$(1),fast,4_fast,$$<,$$@,$$(call eco_timing,fast,$(call eco_dir,$(1))/slow.spef,constraints/$(1)_func.sdc) \
+$(call eco_dir,$(1),$(2))/fast.odb: $(call eco_dir,$(1),$(2))/slow.odb $(call eco_dir,$(1),$(2))/slow.spef
+	$$(call eco_session,$(1),$(2),fast,4_fast,$$<,$$@,$$(call eco_timing,fast,$(call eco_dir,$(1),$(2))/slow.spef,constraints/$(1)_func.sdc) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)))
 
-$(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/6_1_fill.sdc &: $(call eco_dir,$(1))/fast.odb
-	$$(call eco_session,$(1),route,5_route,$$<,$(call eco_results,$(1))/6_1_fill.odb)
-	cp $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/6_1_fill.sdc
+$(call eco_results,$(1),$(2))/6_1_fill.odb $(call eco_results,$(1),$(2))/6_1_fill.sdc &: $(call eco_dir,$(1),$(2))/fast.odb
+	$$(call eco_session,$(1),$(2),route,5_route,$$<,$(call eco_results,$(1),$(2))/6_1_fill.odb)
+	cp $(3:.odb=.sdc) $(call eco_results,$(1),$(2))/6_1_fill.sdc
 
-$(call eco_dir,$(1))/6_1_fill.spef: $(call eco_results,$(1))/6_1_fill.odb
-	$$(call eco_session,$(1),extract,6_extract,$$<,$$@)
+$(call eco_dir,$(1),$(2))/6_1_fill.spef: $(call eco_results,$(1),$(2))/6_1_fill.odb
+	$$(call eco_session,$(1),$(2),extract,6_extract,$$<,$$@)
 
-$(call eco_results,$(1))/6_final.odb $(call eco_results,$(1))/6_final.gds &: $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/6_1_fill.sdc
-	$$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+$(call eco_results,$(1),$(2))/6_final.odb $(call eco_results,$(1),$(2))/6_final.gds &: $(call eco_results,$(1),$(2))/6_1_fill.odb $(call eco_results,$(1),$(2))/6_1_fill.sdc
+	$$(call orfs,$(1)) FLOW_VARIANT=$(2) $$(eco_settings_$(2)_$(1)) do-6_report do-gds
 
 $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),
-$(call eco_dir,$(1))/check_$(mode)_$(corner).tsv: $(call eco_results,$(1))/6_1_fill.odb $(call eco_dir,$(1))/6_1_fill.spef constraints/$(1)_$(mode).sdc
-	$$(call eco_session,$(1),check,7_check_$(mode)_$(corner),$$<,$$@,$$(call eco_timing,$(corner),$(call eco_dir,$(1))/6_1_fill.spef,constraints/$(1)_$(mode).sdc) ECO_MODE=$(mode))
+$(call eco_dir,$(1),$(2))/check_$(mode)_$(corner).tsv: $(call eco_results,$(1),$(2))/6_1_fill.odb $(call eco_dir,$(1),$(2))/6_1_fill.spef constraints/$(1)_$(mode).sdc
+	$$(call eco_session,$(1),$(2),check,7_check_$(mode)_$(corner),$$<,$$@,$$(call eco_timing,$(corner),$(call eco_dir,$(1),$(2))/6_1_fill.spef,constraints/$(1)_$(mode).sdc) ECO_MODE=$(mode))
 
-$(call eco_dir,$(1))/start_check_$(mode)_$(corner).tsv: $(call results,$(1))/6_final.odb $(call eco_dir,$(1))/6_final.spef constraints/$(1)_$(mode).sdc
-	$$(call eco_session,$(1),check,0_check_$(mode)_$(corner),$$<,$$@,$$(call eco_timing,$(corner),$(call eco_dir,$(1))/6_final.spef,constraints/$(1)_$(mode).sdc) ECO_MODE=$(mode))
+$(call eco_dir,$(1),$(2))/start_check_$(mode)_$(corner).tsv: $(3) $(call eco_dir,$(1),$(2))/6_final.spef constraints/$(1)_$(mode).sdc
+	$$(call eco_session,$(1),$(2),check,0_check_$(mode)_$(corner),$$<,$$@,$$(call eco_timing,$(corner),$(call eco_dir,$(1),$(2))/6_final.spef,constraints/$(1)_$(mode).sdc) ECO_MODE=$(mode))
 ))
 endef
 
-$(foreach design,$(DESIGNS),$(eval $(call eco_rules,$(design))))
+$(foreach design,$(DESIGNS),$(eval $(call eco_rules,$(design),eco,$(call results,$(design))/6_final.odb,$(design)-eco)))

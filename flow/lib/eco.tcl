@@ -40,13 +40,70 @@ proc report_figures {label figures} {
     [dict get $figures capacitance] fF from their limits"
 }
 
+# SWAPS
+# An instance of a cell that the loaded Liberty marks dont_use is replaced by
+# the cell that ECO_SWAPS pairs with its own. The plan is made before
+# start_edits applies DONT_USE_CELLS, which also holds the top's lockup
+# latches.
+proc dont_use_instances {} {
+  set found {}
+  foreach inst [get_cells *] {
+    set cell [get_lib_cells -quiet -of_objects $inst]
+    if {$cell ni {"" NULL} && [get_property $cell dont_use]} {
+      dict set found [get_full_name $inst] [get_name $cell]
+    }
+  }
+  return $found
+}
+
+proc swap_plan {} {
+  set swaps {}
+  if {[info exists ::env(ECO_SWAPS)]} {
+    set swaps $::env(ECO_SWAPS)
+  }
+  set plan {}
+  dict for {name master} [dont_use_instances] {
+    if {![dict exists $swaps $master]} {
+      utl::error FLW 993 "$name is a dont_use $master, and no swap is given for it"
+    }
+    set target [get_lib_cells -quiet */[dict get $swaps $master]]
+    if {[llength $target] != 1 || [get_property $target dont_use]} {
+      utl::error FLW 994 "the swap of $master, [dict get $swaps $master], is not one usable cell"
+    }
+    dict set plan $name [get_name $target]
+  }
+  return $plan
+}
+
+proc swap_cells {plan} {
+  set block [ord::get_db_block]
+  set counts {}
+  dict for {name target} $plan {
+    set inst [$block findInst $name]
+    dict incr counts "[[$inst getMaster] getName] -> $target"
+    if {![$inst swapMaster [[ord::get_db] findMaster $target]]} {
+      utl::error FLW 997 "$name cannot take the master $target"
+    }
+  }
+  dict for {swap count} $counts {
+    utl::info FLW 995 "$count x $swap"
+  }
+}
+
 # EDITS
 # Misses are found on the extracted parasitics, and a net that the repair
 # changes is estimated from its global route. Those estimates read low on
 # long nets, hence the slew margin of each level.
-proc start_edits {} {
+#
+# Swaps are made in OpenDB once the incremental global route is started, so
+# that it sees their nets change, and before the first estimate. Once
+# estimates exist, every edit outside a repair leaves its nets' parasitics
+# stale, and repair_design stops on EST-0104 (inconsistent parasitics state),
+# even after a fresh estimate_parasitics.
+proc start_edits {{plan {}}} {
   remove_fillers
   global_route -start_incremental
+  swap_cells $plan
   source $::env(SET_RC_TCL)
   estimate_parasitics -global_routing
   read_timing
@@ -120,10 +177,11 @@ switch -- $step {
     # DESIGN REPAIR AT SS
     read_corner slow
     read_db $::env(ECO_INPUT)
-    start_edits
-    report_figures "$block_name before design repair" [timing_figures]
-
+    set plan [swap_plan]
     set masters [cell_masters]
+    start_edits $plan
+    report_figures "$block_name before design repair, [dict size $plan] cells swapped" [timing_figures]
+
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     finish_edits $masters
     report_figures "$block_name after design repair, changed nets estimated" [timing_figures]
@@ -204,6 +262,7 @@ switch -- $step {
     read_corner $::env(ECO_CORNER)
     read_db $::env(ECO_INPUT)
     read_timing
+    utl::info FLW 996 "[dict size [dont_use_instances]] instances of dont_use cells timed"
     set figures [timing_figures]
     report_figures "$block_name $::env(ECO_MODE)" $figures
     report_checks -path_delay max -format full_clock_expanded -digits 1
