@@ -6,6 +6,7 @@
 # SET_RC_TCL, so both are set.
 kit_flow = $(kit_updated) LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_DIR)/setRC.tcl
 kit_start_ddbp_tile := $(call eco_results,ddbp_tile,base)/6_final.odb
+kit_start_ddbp := $(call eco_results,ddbp,eco)/6_final.odb
 
 # Every banned XOR2 and XNOR2 takes the x2 of its own flavour. The x2 is 0.594
 # um wide against 0.648 for the x1, so it stays on the x1's site, and the
@@ -17,15 +18,44 @@ KIT_SWAPS := $(foreach function,XOR2 XNOR2,$(foreach flavour,L R SL,\
 $(KIT_DIR)/update.log:
 	$(MAKE) --no-print-directory kit-update
 
-# STAGES
-eco_settings_kit_ddbp_tile = $(kit_flow) ECO_SWAPS='$(KIT_SWAPS)'
-eco_inputs_kit_ddbp_tile := $(KIT_DIR)/update.log
-
-$(eval $(call eco_rules,ddbp_tile,kit,$(kit_start_ddbp_tile),ddbp_tile-kit-eco))
-
-# BANNED CELLS
+# TILE VIEWS
+# The top's kit ECO and sign-off time the tiles by views of the ECO'd tile,
+# written like the closed tile's, one corner a session, on the updated kit.
+KIT_VIEWS_DIR := $(CURDIR)/build/views-kit
+KIT_TILE_VIEWS := $(KIT_VIEWS_DIR)/ddbp_tile.lef $(KIT_VIEWS_DIR)/ddbp_tile_srams.txt $(KIT_VIEWS_DIR)/ddbp_tile.gds \
+	$(foreach corner,slow typical fast,$(KIT_VIEWS_DIR)/ddbp_tile_$(corner).lib)
 kit_tile := $(call eco_results,ddbp_tile,kit)/6_final
 
-.PHONY: ddbp_tile-kit-banned
+kit_view_rule = $(call orfs,ddbp_tile) $(kit_flow) WORK_HOME=$(KIT_VIEWS_DIR) \
+	VIEW_SOURCE=$(CURDIR)/$(kit_tile).odb VIEW_OUT=$(KIT_VIEWS_DIR) \
+	VIEW_SDC=$(CURDIR)/flow/ddbp_tile/views.sdc VIEW_EXTRA_TCL=$(CURDIR)/flow/ddbp_tile/srams.tcl \
+	RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4'
+
+.PHONY: ddbp_tile-kit-views
+ddbp_tile-kit-views: $(KIT_TILE_VIEWS)
+
+$(KIT_VIEWS_DIR)/ddbp_tile_slow.lib $(KIT_VIEWS_DIR)/ddbp_tile.lef $(KIT_VIEWS_DIR)/ddbp_tile_srams.txt &: $(kit_tile).odb flow/lib/views.tcl flow/ddbp_tile/views.sdc flow/ddbp_tile/srams.tcl
+	$(kit_view_rule) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow run
+
+$(KIT_VIEWS_DIR)/ddbp_tile_typical.lib $(KIT_VIEWS_DIR)/ddbp_tile_fast.lib: $(KIT_VIEWS_DIR)/ddbp_tile_%.lib: $(kit_tile).odb flow/lib/views.tcl flow/ddbp_tile/views.sdc flow/ddbp_tile/srams.tcl
+	$(kit_view_rule) VIEW_CORNER=$* RUN_LOG_NAME_STEM=views_$* run
+
+$(KIT_VIEWS_DIR)/ddbp_tile.gds: $(kit_tile).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# STAGES
+eco_settings_kit_ddbp_tile = $(kit_flow) ECO_SWAPS='$(KIT_SWAPS)'
+eco_settings_kit_ddbp = $(kit_flow) ECO_SWAPS='$(KIT_SWAPS)' VIEWS_DIR=$(KIT_VIEWS_DIR)
+eco_inputs_kit_ddbp_tile := $(KIT_DIR)/update.log
+eco_inputs_kit_ddbp := $(KIT_DIR)/update.log $(KIT_TILE_VIEWS)
+
+$(foreach design,$(DESIGNS),$(eval $(call eco_rules,$(design),kit,$(kit_start_$(design)),$(design)-kit-eco)))
+
+# BANNED CELLS
+.PHONY: ddbp_tile-kit-banned ddbp-kit-banned
 ddbp_tile-kit-banned: $(kit_tile).odb
 	$(MAKE) --no-print-directory check-banned BANNED_TILE=$< BANNED_TOP=
+
+ddbp-kit-banned: $(call eco_results,ddbp,kit)/6_final.odb
+	$(MAKE) --no-print-directory check-banned BANNED_TILE= BANNED_TOP=$<
