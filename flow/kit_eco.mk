@@ -52,10 +52,27 @@ eco_inputs_kit_ddbp := $(KIT_DIR)/update.log $(KIT_TILE_VIEWS)
 
 $(foreach design,$(DESIGNS),$(eval $(call eco_rules,$(design),kit,$(kit_start_$(design)),$(design)-kit-eco)))
 
-# BANNED CELLS
-.PHONY: ddbp_tile-kit-banned ddbp-kit-banned
+# BANNED CELLS AND SIGN-OFF
+# Each level's kit database must hold no banned instance, and has its own
+# sign-off configuration on the updated kit. The top's levels check reads the
+# tile's run from build/signoff/ddbp_tile_kit, so the tile goes first.
+KIT_SIGNOFF_CORES ?= 4
+
+.PHONY: ddbp_tile-kit-banned ddbp-kit-banned signoff-ddbp_tile-kit signoff-ddbp-kit signoff-kit
 ddbp_tile-kit-banned: $(kit_tile).odb
 	$(MAKE) --no-print-directory check-banned BANNED_TILE=$< BANNED_TOP=
 
 ddbp-kit-banned: $(call eco_results,ddbp,kit)/6_final.odb
 	$(MAKE) --no-print-directory check-banned BANNED_TILE= BANNED_TOP=$<
+
+signoff-ddbp_tile-kit: $(kit_tile).odb $(kit_tile).gds
+	signoff run signoff/ddbp_tile_kit.toml --record -j $(KIT_SIGNOFF_CORES) --out build/signoff/ddbp_tile_kit
+
+signoff-ddbp-kit: $(call eco_results,ddbp,kit)/6_final.odb $(call eco_results,ddbp,kit)/6_final.gds $(KIT_TILE_VIEWS)
+	signoff run signoff/ddbp_kit.toml --record -j $(KIT_SIGNOFF_CORES) --out build/signoff/ddbp_kit
+
+# After make signoff, from the closed levels. A failing step does not stop
+# the others, and the target fails at the end if any did.
+signoff-kit:
+	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/kit tests/steps.sh \
+		"ddbp_tile-kit-eco ddbp_tile-kit-banned signoff-ddbp_tile-kit ddbp-kit-eco ddbp-kit-banned signoff-ddbp-kit"
