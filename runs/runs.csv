@@ -11,3 +11,4 @@ tile-route-2,a862442,ddbp_tile,5_2_route,,,,0,2831,,,tile-first-route.rst
 top-cts-trial,e5ec06d,ddbp,4_cts,-91.1,-518.4,10.5,,,14697,1593,top-clock-tree.rst
 tile-route-3,7a7b72b,ddbp_tile,6_final,58.5,0,5.1,0,0,24388,3326.2,signoff-first-pass.rst
 top-route-1,c997c5c,ddbp,6_final,53.0,,-3.8,0,0,13120,,signoff-first-pass.rst
+tile-kit-eco-1,b2eeba6,ddbp_tile,kit 6_final,58.1,0,6.3,,0,24286,3319.0,kit-eco.rst

@@ -25,3 +25,16 @@ ddbp_tile,setup_slack_ns,0.058476
 ddbp_tile,synth_cells,20797
 ddbp_tile,timed_endpoints,14806
 ddbp_tile,wire_length_um,103036
+ddbp_tile_kit,bench_view_cycles,1042
+ddbp_tile_kit,cell_area_um2,3319.05
+ddbp_tile_kit,core_area_um2,8088.98
+ddbp_tile_kit,die_area_um2,8287.68
+ddbp_tile_kit,excepted_endpoints,0
+ddbp_tile_kit,exceptions,4
+ddbp_tile_kit,hold_slack_ns,0.006321
+ddbp_tile_kit,period_ns,1.111
+ddbp_tile_kit,power_mw,74.072
+ddbp_tile_kit,setup_slack_ns,0.058087
+ddbp_tile_kit,synth_cells,20797
+ddbp_tile_kit,timed_endpoints,14806
+ddbp_tile_kit,wire_length_um,102883
