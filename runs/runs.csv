@@ -14,3 +14,4 @@ top-route-1,c997c5c,ddbp,6_final,53.0,,-3.8,0,0,13120,,signoff-first-pass.rst
 tile-route-4,4bb670c,ddbp_tile,6_final,72.8,0,5.7,0,0,24286,3319.8,signoff-second-pass.rst
 top-route-2,4bb670c,ddbp,6_final,49.8,,-56.5,0,0,12858,1820.7,signoff-second-pass.rst
 top-eco-1,aa01ffa,ddbp,eco 6_final,50.5,,4.6,,,,,signoff-second-pass.rst
+tile-kit-eco-1,b2eeba6,ddbp_tile,kit 6_final,58.1,0,6.3,,0,24286,3319.0,kit-eco.rst
