@@ -2,9 +2,9 @@
 # The last misses of a routed level are repaired on its final database, one
 # corner a session (flow/lib/eco.tcl): slew, capacitance and fanout at SS,
 # then hold at FF. Only the nets on new and resized cells are routed again.
-# Every mode is then timed at both corners on parasitics extracted from the
-# result, and the flow's own final report and GDS merge finish the variant
-# eco, where sign-off can read it.
+# The result is timed at both corners on parasitics extracted from it, and
+# the flow's own final report and GDS merge finish the variant eco, where
+# sign-off can read it.
 ECO_CORNERS := slow fast
 
 # Shift is left to sign-off. With scan_en held high, OpenSTA passes no edge

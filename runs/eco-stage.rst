@@ -12,7 +12,7 @@ its first runs on the first-pass databases.
 Cause
 -----
 
-The stopped run (``logs/asap7/ddbp/base/eco.log``) ended with:
+The stopped run (``build/ddbp/logs/asap7/ddbp/base/eco.log``) ended with:
 
 .. code-block:: text
 
@@ -21,8 +21,8 @@ The stopped run (``logs/asap7/ddbp/base/eco.log``) ended with:
        Completing 30% with 251679 violations.
 
 We tested the candidates on the first-pass ``6_final.odb`` of the top in
-scratch sessions on 4 threads. Each session read the database, removed the
-fill and ran ``detailed_route`` with no other change.
+scratch sessions on 4 threads. Each session read the database and ran
+``detailed_route`` after the steps in the table, with no other change.
 
 .. list-table::
    :header-rows: 1
@@ -36,18 +36,19 @@ fill and ran ``detailed_route`` with no other change.
      - ``Completing 20% with 213013 violations``, stopped
 
 Extraction alone reproduces the failure. ``extract_parasitics`` encodes
-every routed wire of the block again: over the 13,713 signal nets the wire
-data went from 1,404,179 entries to 639,467, and the DEF of each net turns
-from separate segments into one path through its vias. The router reads
-the existing wires as the nets' starting routes, so the re-encoded wires
-came back as violations everywhere. The old script extracted in the same
-session that then routed and wrote the database.
+every routed wire of the block again. Over the 13,713 signal nets the wire
+data went from 1,404,179 entries to 639,467, and in the DEF each net turns
+from separate segments into one path through its vias. The router starts
+from the wires in the database, and after extraction it reported violations
+everywhere. The old script extracted in the same session that then routed
+and wrote the database.
 
 The other candidates do not hold:
 
 * Fill: ``remove_fillers`` took out all 64,514 spacer cells before the
-  edits, and the database holds no other placed objects than the first
-  pass's cells, taps, ties and tiles.
+  edits. Besides them the database holds only the cells, taps, ties and
+  tiles of the first pass, and the 30 obstructions and one blockage that it
+  had at global routing.
 * Nets without guides: in ``6_final.odb`` all 13,713 signal nets have both
   their wires and their global-route guides (132,356 guides).
 * DRT-1231: not in the log.
@@ -89,7 +90,7 @@ session's input.
      - does
    * - extract
      - none
-     - extraction to SPEF only; no database is written
+     - extraction to SPEF, with no database written
    * - slow
      - SS
      - ``repair_design`` at the level's slew margin and a 10% capacitance
@@ -102,10 +103,12 @@ session's input.
      - ``repair_timing -hold`` at the level's hold margin
    * - route
      - none
-     - ``detailed_route``; stops on a violation or an open net, then fill
+     - ``detailed_route``, which must end with no violation and no open
+       net, then fill
    * - extract, check
      - SS, FF
-     - setup, hold, slew and capacitance of the result; stops on any miss
+     - setup, hold, slew and capacitance of the result, stopping on any
+       miss
 
 Both edit steps remove the fill, start the incremental global route and
 estimate every net from it, then read the SPEF over it. Misses are found on
@@ -151,10 +154,12 @@ Runs eco-tile-1 and eco-top-1 are the stage at commit de0c249 on the
 first-pass databases, and their results were judged by ``signoff run
 --only timing,routing,frozen,placement`` (folders ``build/signoff/eco-try``
 and ``build/signoff/eco-try-tile``) on a copy of each level's configuration
-with ``[files]`` on the variant ``eco`` and a ``[frozen]`` section on the
-first-pass database (ports, logic, clock tree, placement, pins, pin order,
-outline). The first-pass figures of the top are from the same checks on the
-unchanged configuration (``build/signoff/eco-base``).
+in ``build/signoff-configs``, with ``[files]`` on the variant ``eco`` and a
+``[frozen]`` section on the first-pass database (ports, logic, clock tree,
+placement, pins, pin order, outline). The first-pass figures of the top are
+from the same checks on the unchanged configuration
+(``build/signoff/eco-base``), and its DRC figures from the first pass's whole
+run.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +170,9 @@ unchanged configuration (``build/signoff/eco-base``).
    * - router violations
      - 0
      - 0
+   * - DRC on 265 of 1,325 windows
+     - 0 (128,457 stock markers)
+     - 0 (129,802 stock markers)
    * - pins over the slew limit
      - 48, worst 403.2 ps
      - 0, worst 310.6 ps (``place5473/Y``)
@@ -188,19 +196,24 @@ unchanged configuration (``build/signoff/eco-base``).
      - 40 added, 119 resized, 0 removed
    * - nets routed again
      -
-     - 300 (sign-off), of which 12 untouched nets that the router changed
+     - 300 at sign-off
    * - run time, 4 threads
      -
-     - 55 minutes, 43 of them in detailed routing
+     - 59 minutes, 48 of them in detailed routing
 
-The slow step found 223 slews over the 20% margin and resized 119 buffers
+The slow step found 223 slews over the 20% margin. It resized 119 buffers
 (95 BUFx3 to BUFx4, 14 BUFx2 to BUFx3, 9 BUFx3 to BUFx5, one to BUFx4f) and
-added 34 buffers. The lockup latches are on the don't-use list and kept
-their cells. The fast step added 6 hold buffers, one of them on the
-``scan_in[11]`` path. The router started from 304 nets without wires and
-reported 3,587 violations after its first pass, 44 after the second, 28
-after the third and 0 after the fourth. Of the 21 start cells that moved,
-every one is a resized cell, and no cell changed its placement status.
+added 34 repeaters (BUFx12f and BUFx16f) on the longest nets. The lockup
+latches are on the don't-use list and kept their cells. The fast step added
+6 hold buffers, five behind ``scan_in[9]``, ``[10]``, ``[11]``, ``[21]`` and
+``[23]`` and one ahead of a scan input in the drain. The router started
+from 304 nets without wires (40 of them new) and reported 3,587 violations
+after its first pass, 44 after the second, 28 after the third and 0 after
+the fourth. It changed 12 more nets that had kept their wires. Every one of
+the 21 start cells that moved is a resized cell, and no cell changed its
+placement status. With those 21 listed under ``except`` in the copy of the
+configuration, ``signoff run --only drc,frozen`` passed both checks
+(``build/signoff/eco-try-drc``, 78 minutes on 4 threads).
 
 .. list-table::
    :header-rows: 1
@@ -222,15 +235,15 @@ every one is a resized cell, and no cell changed its placement status.
      - 0
    * - nets routed again
      -
-     - 24 (sign-off), all of them untouched nets that the router changed
+     - 24 at sign-off, 19 by the stage's count
    * - run time, 4 threads
      -
-     - 30 minutes, 22 of them in detailed routing
+     - 37 minutes, 25 of them in detailed routing
 
-Without any change the router still found violations in the routed tile
-when it read it back (31 after its first pass, 11 on the unchanged top, all
-of them spacing on M1 to M3) and rerouted the nets around them. So even a
-clean ECO moves a few untouched nets.
+With no cell changed, the router still found 31 violations in the routed
+tile when it read it back (11 on the unchanged top, all metal spacing on M1
+and M2) and rerouted the nets around them. Even a clean ECO therefore moves
+a few untouched nets.
 
 Checks seen to fail
 -------------------
@@ -238,26 +251,28 @@ Checks seen to fail
 * The check step stops on the first-pass top: ``[ERROR FLW-0987] ddbp
   misses timing in func at slow`` and ``... at fast`` (``make
   ddbp-eco-before``).
-* The route step's own stops (a violation left when the router is held to
-  its first pass with ``ECO_ROUTE_END_ITERATION=0``, and a net that lost its
-  wires and guides) were being tried when this record was written; their
-  results were not read, so those stops are not yet seen to fail.
+* The route step stopped on the tile when the router was held to its first
+  pass (``ECO_ROUTE_END_ITERATION=0``): ``[ERROR FLW-0986] 31 routing
+  violations left, or nets unrouted``.
+* The route step stopped before routing on a copy of the tile's input in
+  which net ``_00000_`` had lost its wires and its guides: ``[ERROR
+  FLW-0984] 1 nets have neither wires nor guides``.
 
 Open and unchecked
 ------------------
 
-* Sign-off's ``frozen`` check fails on placement: the 21 resized cells that
-  moved by a site or two count as moved start cells. Slack and electrical
-  fail only on their pending rows (``nothing fails under the pending row``),
-  which stay in signoff/pending while the sign-off configuration reads the
-  first-pass database.
-* DRC, LVS, antenna, power, IR, the function and logic checks and the
-  record were not run on the ECO results. The top's DRC takes about 40
-  minutes and is the next run.
+* Without the ``except`` list, sign-off's ``frozen`` check fails on
+  placement, since the 21 resized cells that moved by a site or two count as
+  moved start cells. Slack and electrical fail only on their pending rows
+  (``nothing fails under the pending row``), which stay in signoff/pending
+  while the sign-off configuration reads the first-pass database.
+* LVS, antenna, power, IR, equivalence, structure, gate-level simulation
+  and the record check were not run on the ECO results.
 * The top was timed against the first-pass tile views, not views of the
   tile's ECO result, and flat timing was not run again.
 * Shift and TT are judged only by sign-off.
 * The build folder of this worktree is older than its checkout, so the
   top's ECO was run with ``make -o`` on the first-pass ``6_final.odb``;
   without it make would have rebuilt the tile views and the whole top.
-* No row was added to runs/runs.csv for these first-pass trials.
+* No row was added to runs/runs.csv: the commits of these runs are not on
+  main yet.

@@ -15,3 +15,5 @@ tile-route-4,4bb670c,ddbp_tile,6_final,72.8,0,5.7,0,0,24286,3319.8,signoff-secon
 top-route-2,4bb670c,ddbp,6_final,49.8,,-56.5,0,0,12858,1820.7,signoff-second-pass.rst
 top-eco-1,aa01ffa,ddbp,eco 6_final,50.5,,4.6,,,,,signoff-second-pass.rst
 tile-kit-eco-1,b2eeba6,ddbp_tile,kit 6_final,58.1,0,6.3,,0,24286,3319.0,kit-eco.rst
+eco-tile-1,de0c249,ddbp_tile,eco 6_final,58.5,,5.3,,0,24388,3326.2,eco-stage.rst
+eco-top-1,de0c249,ddbp,eco 6_final,60.6,,6.5,,0,13160,1811.6,eco-stage.rst

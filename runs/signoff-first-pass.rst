@@ -172,3 +172,6 @@ not found yet. The script is committed as tried and is not part of ``make
 signoff``. Its hold repair also saw misses of up to 151 ps at FF that the
 sign-off does not, because with both corners in one session the lite clock
 takes the slow latency up to its gate.
+
+The cause was found later, and the script was replaced by an ECO stage of
+both levels (run record Closing ECO stage).
