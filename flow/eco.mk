@@ -20,6 +20,13 @@ ECO_SLEW_MARGIN_ddbp := 20
 ECO_SLEW_MARGIN_ddbp_tile := 15
 ECO_CAP_MARGIN := 10
 
+# A net with more loads than this and a load over the slew margin is split
+# into groups of at most this many loads, each behind a buffer of its own.
+# The top's scan enable reached 395 ps at the far end of 90 SE loads that
+# design repair had left on one BUFx6f (flow/lib/eco.tcl, LOAD SLEW).
+ECO_SPLIT_FANOUT := 24
+ECO_SPLIT_BUFFER := BUFx4f_ASAP7_75t_L
+
 # The top keeps 5 ps of hold against the difference between this extraction
 # and sign-off's. The tile meets hold at FF by 5.1 ps, so its ECO should
 # change nothing.
@@ -55,7 +62,8 @@ $(call eco_dir,$(1),$(2))/6_final.spef: $(3) flow/lib/eco.tcl $(eco_inputs_$(2)_
 
 $(call eco_dir,$(1),$(2))/slow.odb: $(3) $(call eco_dir,$(1),$(2))/6_final.spef constraints/$(1)_func.sdc
 	$$(call eco_session,$(1),$(2),slow,2_slow,$$<,$$@,$$(call eco_timing,slow,$(call eco_dir,$(1),$(2))/6_final.spef,constraints/$(1)_func.sdc) \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_$(1)) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN))
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_$(1)) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+		ECO_SPLIT_FANOUT=$(ECO_SPLIT_FANOUT) ECO_SPLIT_BUFFER=$(ECO_SPLIT_BUFFER))
 
 $(call eco_dir,$(1),$(2))/slow.spef: $(call eco_dir,$(1),$(2))/slow.odb
 	$$(call eco_session,$(1),$(2),extract,3_extract,$$<,$$@)

@@ -77,6 +77,59 @@ namespace eval ddbp {
     estimate_parasitics -placement
   }
 
+  # FAR SINKS
+  # The tree builder's sink clustering put the four lockup latches of one tile
+  # and a drain register 145 um away on one leaf buffer, which it placed
+  # between them. That register's clock slew read 144 ps at TT against the
+  # 60 ps limit. Every other sink is within 45 um of its leaf buffer, half of
+  # them within 3.4 um. A sink farther than far_sink from its leaf buffer
+  # moves to the nearest leaf buffer, if that one is nearer by half.
+  proc leaf_buffers {} {
+    variable block
+    set leaves {}
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      }
+    }
+    return $leaves
+  }
+
+  proc distance {inst other} {
+    lassign [$inst getLocation] x0 y0
+    lassign [$other getLocation] x1 y1
+    return [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  }
+
+  set leaves [leaf_buffers]
+  set moved 0
+  foreach leaf $leaves {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || [distance $sink $leaf] <= $far_sink} {
+        continue
+      }
+      set here [distance $sink $leaf]
+      set nearest $leaf
+      foreach other $leaves {
+        if {[distance $sink $other] < [distance $sink $nearest]} {
+          set nearest $other
+        }
+      }
+      if {[distance $sink $nearest] > $here / 2} {
+        utl::warn FLW 971 [format "%s is %.1f um from its leaf buffer %s, with no leaf buffer at half that" \
+          [$sink getName] $here [$leaf getName]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      incr moved
+      utl::info FLW 972 [format "%s moved from %s (%.1f um) to %s (%.1f um)" [$sink getName] \
+        [$leaf getName] $here [$nearest getName] [distance $sink $nearest]]
+    }
+  }
+  utl::info FLW 973 "$moved clock sinks moved to a nearer leaf buffer"
+
   # CLOCK ROOT
   # One buffer at the clock port feeds the register tree and the tile spines.
   set port [$block findBTerm clk]

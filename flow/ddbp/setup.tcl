@@ -28,6 +28,7 @@ namespace eval ddbp {
   variable spine_reach 60.0       ;# longest wire between spine buffers, um
   variable delay_master BUFx4_ASAP7_75t_L
   variable balance_tolerance 15.0 ;# ps at SS, about half a delay buffer
+  variable far_sink 60.0          ;# farthest clock sink from its leaf buffer, um
 
   # PINS
   variable view_layer M4

@@ -90,6 +90,88 @@ proc swap_cells {plan} {
   }
 }
 
+# LOAD SLEW
+# Design repair judges a net's slew at its driver. On a high-fanout net that
+# is not enough: on the top's scan enable, a BUFx6f read 252 ps at its output
+# while the farthest of its 90 SE loads read 395 ps on extracted parasitics,
+# over the wire that joins them. Each net with more than ECO_SPLIT_FANOUT
+# loads and a load over the margin is split here: its loads are halved along
+# the longer side of their bounding box until each group has at most that
+# many, and each group gets a buffer of its own at its centre.
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [load_groups [lrange $sorted $half end] $size]]
+}
+
+proc hold_placement {args} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  {*}$args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc split_slow_loads {margin size buffer} {
+  set limit [sta::max_slew_check_limit]
+  set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+  set block [ord::get_db_block]
+  set split 0
+  set added 0
+  foreach db_net [$block getNets] {
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net getITermCount] <= $size} {
+      continue
+    }
+    set net [get_nets [$db_net getName]]
+    set loads {}
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      lappend loads [list $pin $x $y]
+    }
+    if {$worst <= $threshold || [llength $loads] <= $size} {
+      continue
+    }
+    if {$split == 0} {
+      # insert_buffer legalises each new cell with the detailed placer, which
+      # divides by zero unless it has run in the session: it runs once here
+      # with every cell locked, so that nothing moves.
+      hold_placement detailed_placement
+    }
+    set groups [load_groups $loads $size]
+    foreach group $groups {
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      # Without -buffer_name the command crashes in naming the new cell.
+      insert_buffer -buffer_cell $buffer -net $net -load_pins [lmap load $group {lindex $load 0}] \
+        -location [list $x $y] -buffer_name eco_split -net_name eco_split
+      incr added
+    }
+    utl::info FLW 998 [format "%s: %d loads, worst %.1f ps against %.1f ps, split in %d groups" \
+      [$db_net getName] [llength $loads] $worst $threshold [llength $groups]]
+    incr split
+  }
+  utl::info FLW 999 "$split nets split by load slew, $added buffers added"
+}
+
 # EDITS
 # Misses are found on the extracted parasitics, and a net that the repair
 # changes is estimated from its global route. Those estimates read low on
@@ -182,6 +264,7 @@ switch -- $step {
     start_edits $plan
     report_figures "$block_name before design repair, [dict size $plan] cells swapped" [timing_figures]
 
+    split_slow_loads $::env(ECO_SLEW_MARGIN) $::env(ECO_SPLIT_FANOUT) $::env(ECO_SPLIT_BUFFER)
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     finish_edits $masters
     report_figures "$block_name after design repair, changed nets estimated" [timing_figures]
