@@ -49,12 +49,13 @@ $(foreach design,$(DESIGNS),$(eval $(call design_rules,$(design))))
 
 include flow/ddbp/rules.mk
 include flow/ddbp_tile/rules.mk
-include flow/handoff.mk
 include flow/ir.mk
 include flow/kit.mk
 include flow/integration.mk
 include flow/eco.mk
 include flow/kit_eco.mk
+# The hand-off reads the closed and the kit variants' folders.
+include flow/handoff.mk
 include tests/signoff/rules.mk
 include tests/signoff/flat.mk
 include tests/xsim/rules.mk
@@ -111,11 +112,18 @@ signoff-ddbp_tile: $(call results,ddbp_tile)/6_final.odb
 signoff-ddbp: $(call closed,ddbp)/6_final.gds
 	$(call signoff_run,ddbp)
 
+# The kit-update ECO of each level follows its closed level in a lane of its
+# own (flow/kit_eco.mk): the tile's after the tile's sign-off, the top's
+# after the top's closing ECO, on the ECO'd tile's views.
+KIT_TILE_STEPS := ddbp_tile-kit-eco ddbp_tile-kit-views ddbp_tile-kit-banned signoff-ddbp_tile-kit
+KIT_TOP_STEPS := ddbp-kit-eco ddbp-kit-banned signoff-ddbp-kit
+
 signoff:
 	$(MAKE) ddbp_tile-finish
-	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/levels tests/steps.sh "signoff-ddbp_tile" "ddbp-finish ddbp-eco"; \
+	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/levels tests/steps.sh "signoff-ddbp_tile $(KIT_TILE_STEPS)" "ddbp-finish ddbp-eco"; \
 	levels=$$?; \
-	$(final_stages) STEPS_LOG_DIR=$(SIGNOFF_LOGS)/top tests/steps.sh "signoff-ddbp check-ir-sum check-flat-timing" "$(OWN_CHECKS)"; \
+	$(final_stages) STEPS_LOG_DIR=$(SIGNOFF_LOGS)/top tests/steps.sh "signoff-ddbp check-ir-sum check-flat-timing" "$(OWN_CHECKS)" \
+		"$(KIT_TOP_STEPS)"; \
 	top=$$?; \
 	[ $$levels -eq 0 ] && [ $$top -eq 0 ]
 

@@ -296,10 +296,12 @@ switching is not timed. One hold endpoint of -3.8 ps at FF
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into ``build/handoff/LEVEL``,
-``LEVEL`` being ``ddbp`` or ``ddbp_tile``. The tile's abstract and timing
-views are those that the top was built with. The top's are written from its
-final database, one corner a session.
+``make handoff`` writes the views of each level as closed into
+``build/handoff/LEVEL``, and ``make handoff-kit`` those after the kit-update
+ECO, on the updated kit, into ``build/handoff/kit/LEVEL``; ``LEVEL`` is
+``ddbp`` or ``ddbp_tile``. The tile's abstract and timing views are those
+that the top was built (or ECO'd) with. The top's are written from its final
+database, one corner a session, with the tiles as their own views.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +309,9 @@ final database, one corner a session.
    * - view
      - file
      - notes
+   * - database
+     - ``LEVEL.odb``
+     - OpenROAD's final database
    * - layout
      - ``LEVEL.gds``
      - the top's holds the ``ddbp_tile`` and ``fakeregfile_128x64`` cells
@@ -321,16 +326,16 @@ final database, one corner a session.
      - ``LEVEL.v``
      -
    * - parasitics
-     - ``LEVEL.spef``
-     -
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the kit's extraction rules (and the updated kit's) hold one RC
+       corner, so the three files are one extraction of the final layout
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the sign-off constraints of each mode, written flat by OpenSTA from
        the final layout, with each port budget on the register clock pin
        nearest the mean arrival
 
-The views now in place are those of the first full pass and are not final.
-Note the following on them:
+Note the following on the views:
 
 * The abstract's obstructions fill the whole bounding rectangle on every
   layer, the bridge's quarter included, so the L must be taken from these

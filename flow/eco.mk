@@ -72,9 +72,11 @@ $(call eco_dir,$(1),$(2))/fast.odb: $(call eco_dir,$(1),$(2))/slow.odb $(call ec
 	$$(call eco_session,$(1),$(2),fast,4_fast,$$<,$$@,$$(call eco_timing,fast,$(call eco_dir,$(1),$(2))/slow.spef,constraints/$(1)_func.sdc) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)))
 
+# The constraints come from the start variant's fill stage: a variant that
+# this stage finished has no 6_final.sdc.
 $(call eco_results,$(1),$(2))/6_1_fill.odb $(call eco_results,$(1),$(2))/6_1_fill.sdc &: $(call eco_dir,$(1),$(2))/fast.odb
 	$$(call eco_session,$(1),$(2),route,5_route,$$<,$(call eco_results,$(1),$(2))/6_1_fill.odb)
-	cp $(3:.odb=.sdc) $(call eco_results,$(1),$(2))/6_1_fill.sdc
+	cp $(dir $(3))6_1_fill.sdc $(call eco_results,$(1),$(2))/6_1_fill.sdc
 
 $(call eco_dir,$(1),$(2))/6_1_fill.spef: $(call eco_results,$(1),$(2))/6_1_fill.odb
 	$$(call eco_session,$(1),$(2),extract,6_extract,$$<,$$@)

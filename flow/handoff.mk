@@ -1,45 +1,98 @@
 # HAND-OFF VIEWS
-# Each level gets its GDS, abstract LEF, Liberty for each corner, netlist,
-# extracted SPEF and sign-off SDCs in build/handoff/LEVEL. The tile's timing
-# views are the ones that the top was built with. The top's are written the
-# same way, one corner a session, with the tiles as their own views.
+# Each level gets its database, GDS, abstract LEF, Liberty for each corner,
+# netlist, SPEF for each corner and sign-off SDC for each mode, twice: as
+# closed in build/handoff/LEVEL, and after the kit-update ECO, on the updated
+# kit, in build/handoff/kit/LEVEL. The tile's timing views are the ones that
+# the top was built or ECO'd with. The top's are written the same way, one
+# corner a session, with the tiles as their own views.
+#
+# The kit's extraction rules hold one RC corner, so each level's SPEF is one
+# extraction, written under the name of each corner.
 HANDOFF_DIR := $(CURDIR)/build/handoff
 CORNERS_ALL := slow typical fast
+HANDOFF_MODES := func shift
 
-handoff_copies = $(foreach suffix,gds v spef,$(HANDOFF_DIR)/$(1)/$(1).$(suffix)) \
-	$(foreach mode,func shift,$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+# variant: closed or kit; its source folder, output folder, flow settings and
+# the tile views that the top reads
+handoff_source_closed = $(call closed,$(1))
+handoff_source_kit = $(call eco_results,$(1),kit)
+handoff_out_closed = $(HANDOFF_DIR)/$(1)
+handoff_out_kit = $(HANDOFF_DIR)/kit/$(1)
+handoff_settings_closed =
+handoff_settings_kit = $(kit_flow)
+handoff_views_closed = $(VIEWS_DIR)
+handoff_views_kit = $(KIT_VIEWS_DIR)
+handoff_tile_views_closed = $(TILE_VIEWS)
+handoff_tile_views_kit = $(KIT_TILE_VIEWS)
 
-.PHONY: handoff handoff-ddbp_tile handoff-ddbp
+handoff_files = $(foreach suffix,odb gds v,$(call handoff_out_$(2),$(1))/$(1).$(suffix)) \
+	$(foreach corner,$(CORNERS_ALL),$(call handoff_out_$(2),$(1))/$(1)_$(corner).spef $(call handoff_out_$(2),$(1))/$(1)_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_out_$(2),$(1))/$(1)_$(mode).sdc) \
+	$(call handoff_out_$(2),$(1))/$(1).lef
+
+.PHONY: handoff handoff-kit $(foreach level,$(DESIGNS),handoff-$(level) handoff-kit-$(level))
 handoff: handoff-ddbp_tile handoff-ddbp
+handoff-kit: handoff-kit-ddbp_tile handoff-kit-ddbp
 
-handoff-ddbp_tile: $(call handoff_copies,ddbp_tile) $(TILE_VIEWS)
-	cp $(VIEWS_DIR)/ddbp_tile.lef $(foreach corner,$(CORNERS_ALL),$(VIEWS_DIR)/ddbp_tile_$(corner).lib) $(HANDOFF_DIR)/ddbp_tile/
-
-handoff-ddbp: $(call handoff_copies,ddbp) $(HANDOFF_DIR)/ddbp/ddbp.lef \
-	$(foreach corner,typical fast,$(HANDOFF_DIR)/ddbp/ddbp_$(corner).lib)
-
+# level, variant
 define handoff_level
-$(HANDOFF_DIR)/$(1)/$(1).%: $(call closed,$(1))/6_final.%
+$(call handoff_out_$(2),$(1))/$(1).%: $(call handoff_source_$(2),$(1))/6_final.%
 	mkdir -p $$(@D)
 	cp $$< $$@
 
+$(foreach corner,$(CORNERS_ALL),
+$(call handoff_out_$(2),$(1))/$(1)_$(corner).spef: $(call handoff_source_$(2),$(1))/6_final.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+)
+
 # The mode's constraints, written flat by OpenSTA with the port budgets
 # resolved against the final tree
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(call closed,$(1))/6_final.odb flow/lib/handoff_sdc.tcl
+$(call handoff_out_$(2),$(1))/$(1)_%.sdc: constraints/$(1)_%.sdc $(call handoff_source_$(2),$(1))/6_final.odb \
+		flow/lib/handoff_sdc.tcl $(if $(filter ddbp,$(1)),$(handoff_tile_views_$(2)))
 	mkdir -p $$(@D)
-	$$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$* \
-		HANDOFF_ODB=$(CURDIR)/$(call closed,$(1))/6_final.odb HANDOFF_SPEF=$(CURDIR)/$(call closed,$(1))/6_final.spef \
+	$$(call orfs,$(1)) $(handoff_settings_$(2)) VIEWS_DIR=$(handoff_views_$(2)) \
+		WORK_HOME=$(HANDOFF_DIR)/work/$(2)_$(1) RUN_SCRIPT=$(CURDIR)/flow/lib/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$* \
+		HANDOFF_ODB=$(CURDIR)/$(call handoff_source_$(2),$(1))/6_final.odb \
+		HANDOFF_SPEF=$(CURDIR)/$(call handoff_source_$(2),$(1))/6_final.spef \
 		HANDOFF_MODE_SDC=$(CURDIR)/$$< HANDOFF_SDC=$$@ OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 2' run
 endef
-$(foreach level,ddbp_tile ddbp,$(eval $(call handoff_level,$(level))))
+$(foreach level,$(DESIGNS),$(foreach variant,closed kit,$(eval $(call handoff_level,$(level),$(variant)))))
 
-top_view_rule = $(call orfs,ddbp) WORK_HOME=$(HANDOFF_DIR)/work \
-	VIEW_SOURCE=$(CURDIR)/$(call closed,ddbp)/6_final.odb VIEW_OUT=$(HANDOFF_DIR)/ddbp \
+# THE TILE
+# Its abstract and timing views are the ones that the top read.
+define handoff_tile
+handoff-$(if $(filter kit,$(1)),kit-)ddbp_tile: $(call handoff_files,ddbp_tile,$(1))
+
+$(call handoff_out_$(1),ddbp_tile)/ddbp_tile.lef: $(handoff_views_$(1))/ddbp_tile.lef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(CORNERS_ALL),
+$(call handoff_out_$(1),ddbp_tile)/ddbp_tile_$(corner).lib: $(handoff_views_$(1))/ddbp_tile_$(corner).lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+)
+endef
+$(foreach variant,closed kit,$(eval $(call handoff_tile,$(variant))))
+
+# THE TOP
+# Written from its final database, one corner a session
+define handoff_top
+handoff-$(if $(filter kit,$(1)),kit-)ddbp: $(call handoff_files,ddbp,$(1))
+
+top_view_rule_$(1) = $(call orfs,ddbp) $(handoff_settings_$(1)) VIEWS_DIR=$(handoff_views_$(1)) \
+	WORK_HOME=$(HANDOFF_DIR)/work/$(1)_views \
+	VIEW_SOURCE=$(CURDIR)/$(call handoff_source_$(1),ddbp)/6_final.odb VIEW_OUT=$(call handoff_out_$(1),ddbp) \
 	VIEW_SDC=$(CURDIR)/flow/ddbp/views.sdc \
 	RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4'
 
-$(HANDOFF_DIR)/ddbp/ddbp.lef $(HANDOFF_DIR)/ddbp/ddbp_slow.lib &: $(call closed,ddbp)/6_final.odb flow/lib/views.tcl flow/ddbp/views.sdc
-	$(top_view_rule) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow run
+$(call handoff_out_$(1),ddbp)/ddbp.lef $(call handoff_out_$(1),ddbp)/ddbp_slow.lib &: $(call handoff_source_$(1),ddbp)/6_final.odb \
+		flow/lib/views.tcl flow/ddbp/views.sdc $(handoff_tile_views_$(1))
+	$$(top_view_rule_$(1)) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow run
 
-$(HANDOFF_DIR)/ddbp/ddbp_typical.lib $(HANDOFF_DIR)/ddbp/ddbp_fast.lib: $(HANDOFF_DIR)/ddbp/ddbp_%.lib: $(call closed,ddbp)/6_final.odb flow/lib/views.tcl flow/ddbp/views.sdc
-	$(top_view_rule) VIEW_CORNER=$* RUN_LOG_NAME_STEM=views_$* run
+$(call handoff_out_$(1),ddbp)/ddbp_typical.lib $(call handoff_out_$(1),ddbp)/ddbp_fast.lib: $(call handoff_out_$(1),ddbp)/ddbp_%.lib: \
+		$(call handoff_source_$(1),ddbp)/6_final.odb flow/lib/views.tcl flow/ddbp/views.sdc $(handoff_tile_views_$(1))
+	$$(top_view_rule_$(1)) VIEW_CORNER=$$* RUN_LOG_NAME_STEM=views_$$* run
+endef
+$(foreach variant,closed kit,$(eval $(call handoff_top,$(variant))))

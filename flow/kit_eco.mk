@@ -71,8 +71,7 @@ signoff-ddbp_tile-kit: $(kit_tile).odb $(kit_tile).gds
 signoff-ddbp-kit: $(call eco_results,ddbp,kit)/6_final.odb $(call eco_results,ddbp,kit)/6_final.gds $(KIT_TILE_VIEWS)
 	signoff run signoff/ddbp_kit.toml --record -j $(KIT_SIGNOFF_CORES) --out build/signoff/ddbp_kit
 
-# After make signoff, from the closed levels. A failing step does not stop
-# the others, and the target fails at the end if any did.
+# The kit steps of make signoff alone, from the closed levels. A failing step
+# does not stop the others, and the target fails at the end if any did.
 signoff-kit:
-	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/kit tests/steps.sh \
-		"ddbp_tile-kit-eco ddbp_tile-kit-banned signoff-ddbp_tile-kit ddbp-kit-eco ddbp-kit-banned signoff-ddbp-kit"
+	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/kit tests/steps.sh "$(KIT_TILE_STEPS) $(KIT_TOP_STEPS)"
