@@ -55,8 +55,15 @@ one repeated word, whatever that word is. With ``&& !test_mode`` removed by
 hand from the bank 0 read enable, the run fails at edge 37,257 (patch 4, row
 0, beat 1 differs from beat 0).
 
-The window read enable is still not checked. The window is read only by a
-running view, whose bank writes ``test_mode`` also blocks, so its read data
-reaches the patch only when ``test_mode`` falls in the middle of a view, and
-then it depends on the held word. The bench passes with the window's
-``&& !test_mode`` removed by hand.
+Run ``steep`` now also checks the window read enable. A zero view clears
+the banks, and in the view after it every row takes 112 voxel boundaries
+before its first window cell, so for those merge steps the prefetch queue
+holds words 0 and 1 and reads nothing. ``test_mode`` rises in that stretch
+of local row 0 and falls in that of local row 1, after the last bank write of
+row 0. The window then keeps word 1 on its output, so local row 1 of every
+lane merges word 1 in place of word 0, which the scoreboard predicts, and
+local row 0 stays zero. Both edges are timed from the STATUS read that first
+sees the view running, about 50 edges inside the spans over which the run
+passes on the RTL. With ``&& !test_mode`` removed by hand from the window
+read enable, the run fails at edge 44,109 (patch 5, row 1, beat 56 holds the
+sums of window word 0 where the model, with the held word, has zero).
