@@ -245,6 +245,45 @@ tile when it read it back (11 on the unchanged top, all metal spacing on M1
 and M2) and rerouted the nets around them. Even a clean ECO therefore moves
 a few untouched nets.
 
+Load slew
+---------
+
+In the second full pass the top kept 48 scan-enable pins over the 320 ps
+limit after its ECO. All were loads of one net, ``net6307``: a BUFx6f at
+(241, 78) um with 90 SE loads spread over about 22 x 20 um, 17 fF of wire
+and 72 to 95 fF of pins. The driver read 252 ps and the farthest load 395 ps
+on the extracted parasitics. ``repair_design`` judges the driver's slew, and
+252 ps lies inside the 20% margin, so it left the net alone.
+
+The slow step now splits such nets before design repair (LOAD SLEW in
+``flow/lib/eco.tcl``). A net with more than 24 loads and a load over the
+margin has its loads halved along the longer side of their bounding box
+until each group holds at most 24, and each group gets a BUFx4f at its
+centre by ``insert_buffer -load_pins``. Two traps of ``insert_buffer`` on a
+routed database had to be avoided: without ``-buffer_name`` it crashes in
+naming the cell, and it legalises the new cell with the detailed placer,
+which divides by zero unless ``detailed_placement`` has run in the session,
+so the step runs it once with every cell locked.
+
+On the rebuilt top of commit e3c7c8a (working tree, the same databases as
+the closing run):
+
+.. code-block:: text
+
+   [INFO FLW-0981] ddbp before design repair, 0 cells swapped at slow: setup 54.9 ps, hold -54.0 ps, slew -145.0 ps and capacitance 5.61 fF from their limits
+   [INFO FLW-0998] net7447: 81 loads, worst 264.7 ps against 256.0 ps, split in 4 groups
+   [INFO FLW-0998] net6307: 90 loads, worst 465.0 ps against 256.0 ps, split in 4 groups
+   [INFO FLW-0999] 2 nets split by load slew, 8 buffers added
+   [INFO FLW-0985] 236 nets routed, 13243 kept their wires and 12 of those were changed by the router, 0 violations
+   [INFO FLW-0981] ddbp func at slow: setup 54.7 ps, hold 13.4 ps, slew 1.6 ps and capacitance 7.96 fF from their limits
+   [INFO FLW-0981] ddbp func at fast: setup 247.9 ps, hold 3.9 ps, slew 52.1 ps and capacitance 6.25 fF from their limits
+
+``signoff run --only electrical,clocks,slack`` on that result
+(``build/signoff/top-eco3``) passed every item except the two pending rows,
+which it failed with ``nothing fails under the pending row``; the rows were
+then removed. The slew check keeps only 1.6 ps at SS by the stage's own
+extraction, so this is the first figure to watch on a later change.
+
 Checks seen to fail
 -------------------
 
@@ -274,5 +313,5 @@ Open and unchecked
 * The build folder of this worktree is older than its checkout, so the
   top's ECO was run with ``make -o`` on the first-pass ``6_final.odb``;
   without it make would have rebuilt the tile views and the whole top.
-* No row was added to runs/runs.csv: the commits of these runs are not on
-  main yet.
+* The first runs above predate their rows in runs/runs.csv (eco-tile-1 and
+  eco-top-1, commit de0c249).
