@@ -8,10 +8,19 @@ gds = "build/ddbp/results/asap7/ddbp/kit/6_final.gds"
 
 # The kit ECO swaps the banned XOR2 and XNOR2 cells for their x2 and repairs
 # the top as closed by its closing ECO, with the tiles as the ECO'd tile's views.
+#
+# The ECO resizes 104 cells at the raised capacitance, the 5 swaps among them.
+# The 23 buffers under except grew by a site and were legalised one site or row away,
+# since every cell of the start database is locked while the new and resized
+# ones are placed. The ECO is deterministic, so the list is that of every run
+# from the same closed top (make ddbp-kit-eco, FLW-0982).
 [frozen]
 start = "build/ddbp/results/asap7/ddbp/eco/6_final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "placement"]
-reason = "the kit update changes cells and wires only; the chip places the block by its closed pins and outline"
+except = ["place5065", "place5097", "place5103", "place5119", "place5125", "place5128", "place5152",
+  "place5155", "place5161", "place5176", "place5188", "place5214", "place5247", "place5256", "place5314",
+  "place5344", "place5347", "place5386", "place5421", "place5427", "place5446", "place5461", "place5594"]
+reason = "the kit update changes cells and wires only, and the resized buffers listed moved by one site or row to fit; the chip places the block by its closed pins and outline"
 
 # UPDATED KIT
 # Liberty with the banned cells marked dont_use, and extraction rules with the
