@@ -160,9 +160,11 @@ proc split_slow_loads {margin size buffer} {
       set ys [lmap load $group {lindex $load 2}]
       set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / [$block getDbUnitsPerMicron]}]
       set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / [$block getDbUnitsPerMicron]}]
-      # Without -buffer_name the command crashes in naming the new cell.
+      # Without -buffer_name the command crashes in naming the new cell. The
+      # net takes another prefix, since a net named like a cell breaks the
+      # netlist for Verilog readers.
       insert_buffer -buffer_cell $buffer -net $net -load_pins [lmap load $group {lindex $load 0}] \
-        -location [list $x $y] -buffer_name eco_split -net_name eco_split
+        -location [list $x $y] -buffer_name eco_split -net_name eco_split_net
       incr added
     }
     utl::info FLW 998 [format "%s: %d loads, worst %.1f ps against %.1f ps, split in %d groups" \
