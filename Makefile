@@ -113,14 +113,14 @@ signoff-ddbp: $(call closed,ddbp)/6_final.gds
 	$(call signoff_run,ddbp)
 
 # The kit-update ECO of each level follows its closed level in a lane of its
-# own (flow/kit_eco.mk): the tile's after the tile's sign-off, the top's
+# own (flow/kit_eco.mk): the tile's beside the tile's sign-off, the top's
 # after the top's closing ECO, on the ECO'd tile's views.
 KIT_TILE_STEPS := ddbp_tile-kit-eco ddbp_tile-kit-views ddbp_tile-kit-banned signoff-ddbp_tile-kit
 KIT_TOP_STEPS := ddbp-kit-eco ddbp-kit-banned signoff-ddbp-kit
 
 signoff:
 	$(MAKE) ddbp_tile-finish
-	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/levels tests/steps.sh "signoff-ddbp_tile $(KIT_TILE_STEPS)" "ddbp-finish ddbp-eco"; \
+	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/levels tests/steps.sh "signoff-ddbp_tile" "$(KIT_TILE_STEPS)" "ddbp-finish ddbp-eco"; \
 	levels=$$?; \
 	$(final_stages) STEPS_LOG_DIR=$(SIGNOFF_LOGS)/top tests/steps.sh "signoff-ddbp check-ir-sum check-flat-timing" "$(OWN_CHECKS)" \
 		"$(KIT_TOP_STEPS)"; \

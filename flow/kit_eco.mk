@@ -56,7 +56,7 @@ $(foreach design,$(DESIGNS),$(eval $(call eco_rules,$(design),kit,$(kit_start_$(
 # Each level's kit database must hold no banned instance, and has its own
 # sign-off configuration on the updated kit. The top's levels check reads the
 # tile's run from build/signoff/ddbp_tile_kit, so the tile goes first.
-KIT_SIGNOFF_CORES ?= 4
+KIT_SIGNOFF_CORES ?= 6
 
 .PHONY: ddbp_tile-kit-banned ddbp-kit-banned signoff-ddbp_tile-kit signoff-ddbp-kit signoff-kit
 ddbp_tile-kit-banned: $(kit_tile).odb
