@@ -30,10 +30,9 @@ edge under the top's slot.
 Ports, registers and their timing at the ports are given in the interface
 note, and the arithmetic and behaviour in the specification. These notes
 give what the chip must provide around the block. Figures of runs are from
-the first full pass (runs tile-route-3 and top-route-1), which is not
-signed off. The closing run on the new power grid and the kit-update ECO are
-still to come, and every view will be written again after them. The pins,
-their order and the outline stay as they are.
+the closing run (runs/signoff-third-pass.rst) unless a figure names another
+run. The pins, their order and the outline are the same as closed and after
+the kit-update ECO.
 
 Clocks
 ------
@@ -225,30 +224,28 @@ drop up to the bumps comes on top of the block's 2%. That is on average
 about 8.2 mA a VDD bump and 10.3 mA a VSS bump, and 11.5 mA a bump over a
 tile.
 
-Neither share is met yet in a routed run.
-
-.. list-table:: Worst static IR drop, % of 0.7 V
+.. list-table:: Worst static IR drop, % of 0.7 V, sign-off
    :header-rows: 1
 
    * - share
-     - first pass, sign-off (VDD, VSS)
-     - new grid, drop map (VDD, VSS)
+     - limit
+     - VDD
+     - VSS
    * - tile
-     - 0.668, 0.741
-     - 0.36, 0.34
+     - 0.6
+     - 0.405
+     - 0.37
    * - top
-     - 2.558, 2.971
-     - 0.75, 0.80
-   * - both levels
-     - 3.226, 3.711 (``make check-ir-sum``)
-     -
+     - 1.4
+     - 1.08
+     - 1.04
+   * - both levels (``make check-ir-sum``)
+     - 2.0
+     - 1.49
+     - 1.41
 
-The first-pass figures are from the sign-off runs of tile-route-3 and
-top-route-1. The new grid was tried only on copies of the first-pass
-databases, with the drop-map script (runs record Power grid for the IR
-shares, Grid change), and has not been routed. The hand-off views of the
-first pass still carry the first grid, with 1.6 um M8 and M9 straps and M9
-at 30 um for each rail.
+The figures are those of the second full pass (runs/signoff-second-pass.rst),
+whose grid the closing run keeps.
 
 Scan
 ----
@@ -258,8 +255,8 @@ Chain k runs through a segment of the top's registers and a lockup latch
 into chain k mod 4 of tile k / 4. The latch is on the ungated clock and is
 transparent while the clock is low, so the bit launched by the segment
 reaches the tile chain half a period later, whatever the tile's own clock
-tree adds. On the final netlists of the first pass the chains are 883 to 885
-stages long (``make ddbp-scan-shift``).
+tree adds. On the final netlists the chains are 883 to 885 stages long
+(``make ddbp-scan-shift``).
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +287,7 @@ must not use it then.
 
 The constraints give two modes only. A capture mode is not constrained, and
 since each mode holds ``scan_en`` and ``test_mode`` by case analysis, their
-switching is not timed. One hold endpoint of -3.8 ps at FF
-(``scan_in[11]`` into a scan input) is open in run top-route-1.
+switching is not timed.
 
 Hand-off views
 --------------
@@ -350,10 +346,10 @@ Note the following on the views:
 Pin order
 ---------
 
-The table below is generated from the hand-off LEF of the first full pass by
-``make pin-order``, which fails if a pin lies on no edge or on another edge
-than its group's. It will be generated in the same way from the ECO'd LEF,
-whose pins stay where they are. The bridge meets the stream pins in this
+The table below is generated from the hand-off LEF by ``make pin-order``,
+which fails if a pin lies on no edge or on another edge than its group's.
+The kit-update ECO keeps every pin (``frozen`` pins and pin order in its
+sign-off), so the table holds for the ECO'd views too. The bridge meets the stream pins in this
 order along both inner edges.
 
 .. include:: pin_order.rst
