@@ -58,3 +58,89 @@ sign-off run; synthesis, placement, the tree and routing of both levels were
 not run again. The flow is deterministic: the top's routed database and the
 first ECO step's database of the clean run and of the working tree have the
 same MD5.
+
+Tile
+----
+
+``SIGNOFF PASS ddbp_tile: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, in the first start (1,085 s) and again in
+the run alone at e48a6e2 (the figures below). The tile's flow did not change
+since the second pass, and its figures are the same.
+
+Top
+---
+
+``SIGNOFF PASS ddbp: 29 passed; not applicable: frozen, antenna, rebuilt,
+faults, record`` (3,693 s, most of it DRC).
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 126 s
+   PASS  slack        30 of 30 items passed, 126 s
+   PASS  clocks       16 of 16 items passed, 344 s
+   PASS  ir           2 of 2 items passed, 702 s
+   PASS  drc          3 of 3 items passed, 3669 s
+           note: the deck ran on 265 of the die's 1325 windows; --seed draws others
+   figures: ... setup_slack_ns=0.05469 hold_slack_ns=0.003877 timed_endpoints=10898 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass
+     - This run
+   * - setup at SS, func
+     - +49.8 ps
+     - +54.7 ps
+   * - hold, worst corner
+     - -56.5 ps at SS (lite paths)
+     - +3.9 ps at FF
+   * - pins over the slew limit at SS
+     - 51, worst 394.3 ps
+     - 0, worst 318.4 ps (``place5496/Y``)
+   * - clock slew at TT, worst pin
+     - 144.1 ps (``u_drain.buffer[7][7]``)
+     - 41.3 ps (``scan_lockup_20``)
+   * - IR drop, VDD and VSS
+     - 1.08%, 1.04%
+     - 1.07%, 1.03%
+   * - IR sum of both levels
+     - 1.49%, 1.41%
+     - 1.47%, 1.40%
+   * - flat timing, func
+     - hold -59.4 ps
+     - setup +44.1 ps at SS, hold +3.9 ps at FF
+   * - placed cells, tiles aside
+     - 12,858
+     - 12,884
+   * - power at TT
+     - 597.5 mW
+     - 597.5 mW
+
+Every own check passed in the run: SLVT share (tile 14.05%, top 6.26%, all
+13.57%), floorplan targets, four-state simulation, scan shift of both levels
+and their ``-broken`` runs, the IR sum and flat timing in both modes.
+
+Kit-update ECO
+--------------
+
+The tile's kit ECO swapped its 54 banned cells and passed its sign-off on
+the updated kit: ``SIGNOFF PASS ddbp_tile_kit: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record``, with setup +58.1 ps at SS, hold
++6.3 ps at FF and IR 0.414% (runs/kit-eco.rst has the ECO itself).
+
+The top's kit ECO started from the closed top above:
+
+.. code-block:: text
+
+   [INFO FLW-0995] 5 x XNOR2x1_ASAP7_75t_SL -> XNOR2x2_ASAP7_75t_SL
+   [INFO FLW-0981] ddbp before design repair, 5 cells swapped at slow: setup 39.5 ps, hold 14.3 ps, slew -21.3 ps and capacitance 7.16 fF from their limits
+   [INFO FLW-0985] 288 nets routed, 13229 kept their wires and 14 of those were changed by the router, 0 violations
+   [INFO FLW-0981] ddbp func at slow: setup 39.6 ps, hold 16.5 ps, slew 11.0 ps and capacitance 7.16 fF from their limits
+   [INFO FLW-0981] ddbp func at fast: setup 234.6 ps, hold 5.3 ps, slew 26.2 ps and capacitance 5.45 fF from their limits
+   PASS banned cells ddbp (6_final.odb): 0 instances of 0 cell names among 12922 standard cells
+
+The 10% more wire capacitance on M2 to M5 costs the top 15 ps of setup and
+puts its worst slew 21 ps over the limit before repair. The ECO resized 104
+cells, the 5 swaps among them, and 23 of the resized buffers moved by a site
+or a row; the kit configuration lists those under frozen ``except``.
