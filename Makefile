@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# The level configurations find the platform through it.
+export FLOW_HOME
 OPENROAD ?= openroad
 DESIGNS := ddbp_tile ddbp
 

@@ -52,6 +52,13 @@ the clone was fast-forwarded to each before the step that reads it:
 * e48a6e2 at 16:43: the tile's kit lane runs beside the tile's sign-off, to
   save about 40 minutes. ``make signoff`` was started again.
 
+In the last start, the tile's sign-off step failed at once with
+``SIGNOFF ERROR: another run is using /var/cache/ddbp-release/signoff/ddbp_tile``,
+since a process of the stopped run still wrote there. That step was run
+alone at e48a6e2 (``make signoff-ddbp_tile``, 17:17 to 17:32) before the
+top's sign-off began, and passed. ``make signoff`` itself therefore ends
+with one failed step.
+
 Each restart kept the build folder. make redid what changed: the GDS merges
 of both levels, the ECO stages (whose script had changed) and every
 sign-off run; synthesis, placement, the tree and routing of both levels were
