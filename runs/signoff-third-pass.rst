@@ -151,3 +151,52 @@ The 10% more wire capacitance on M2 to M5 costs the top 15 ps of setup and
 puts its worst slew 21 ps over the limit before repair. The ECO resized 104
 cells, the 5 swaps among them, and 23 of the resized buffers moved by a site
 or a row; the kit configuration lists those under frozen ``except``.
+
+The top's kit sign-off passed: ``SIGNOFF PASS ddbp_kit: 30 passed; not
+applicable: antenna, rebuilt, faults, record`` (3,828 s). ``frozen`` passed
+on logic, pins, pin order, outline and placement with the 23 buffers
+excepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed top
+     - After the kit ECO
+   * - setup at SS, func
+     - +54.7 ps
+     - +39.6 ps
+   * - hold at FF
+     - +3.9 ps
+     - +5.3 ps
+   * - worst slew at SS
+     - 318.4 ps
+     - 309.0 ps
+   * - worst clock slew at TT
+     - 41.3 ps
+     - 43.8 ps
+   * - IR drop, VDD and VSS
+     - 1.07%, 1.03%
+     - 1.19%, 1.15%
+   * - placed cells
+     - 12,884
+     - 12,922
+   * - banned instances
+     - 5
+     - 0
+   * - power at TT
+     - 597.5 mW
+     - 598.0 mW
+
+Open and unchecked
+------------------
+
+* ``make signoff`` was not one uninterrupted command (see above), and it
+  exits with the tile's failed sign-off step of the last start.
+* The own checks (flat timing, IR sum, SLVT share, scan shift, four-state)
+  were run on the closed levels only, not on the kit variants. The two
+  kit sign-off IR drops add to 1.60% (VDD) and 1.52% (VSS) by hand.
+* The top's worst slew at SS is 318.4 ps against 320 ps.
+* DRC ran on 265 of the 1,325 windows of each level's deck run.
+* ``signoff run --release`` was made on the closed tile only (below); the
+  top's and the kit levels' release runs were not made.
