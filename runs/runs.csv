@@ -21,4 +21,4 @@ tile-route-5,1f2bf95,ddbp_tile,6_final,72.8,0,5.7,0,0,24286,3319.8,signoff-third
 tile-kit-eco-2,a222ca0,ddbp_tile,kit 6_final,58.1,0,6.3,,0,24286,3319.0,signoff-third-pass.rst
 top-route-3,1f2bf95,ddbp,6_final,54.9,,-54.0,0,,,,signoff-third-pass.rst
 top-eco-2,a222ca0,ddbp,eco 6_final,54.7,0,3.9,,0,12884,1824.9,signoff-third-pass.rst
-top-kit-eco-1,a222ca0,ddbp,kit 6_final,39.6,,5.3,,,12922,,signoff-third-pass.rst
+top-kit-eco-1,a222ca0,ddbp,kit 6_final,39.6,,5.3,,0,12922,1835.6,signoff-third-pass.rst
