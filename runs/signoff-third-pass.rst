@@ -200,3 +200,12 @@ Open and unchecked
 * DRC ran on 265 of the 1,325 windows of each level's deck run.
 * ``signoff run --release`` was made on the closed tile only (below); the
   top's and the kit levels' release runs were not made.
+
+Release run of the tile
+-----------------------
+
+``signoff run signoff/ddbp_tile.toml --release`` on the closing run's tile
+databases, in the same checkout at e48a6e2 (``--out``
+``build/signoff/release-ddbp_tile``, 19:42 to 20:01): ``SIGNOFF PASS
+ddbp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``.
