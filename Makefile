@@ -95,7 +95,10 @@ early-ddbp: ddbp-synth
 # the project's own checks. A failing step does not stop the others, and the
 # target fails at the end if any did. The tile's run must be whole and in its
 # default folder, since the top's levels check reads it there.
-signoff_run = signoff run signoff/$(1).toml --record -j $(SIGNOFF_CORES)
+# SIGNOFF_MODE=--release applies the release bars at every level: nothing
+# may be open, and each figure must match the one recorded in runs/signoff.csv.
+SIGNOFF_MODE ?= --record
+signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_MODE) -j $(SIGNOFF_CORES)
 SIGNOFF_LOGS := build/signoff-logs
 
 # The project's own checks on the final databases. The IR sum and flat timing
@@ -118,7 +121,7 @@ signoff-ddbp: $(call closed,ddbp)/6_final.gds
 # own (flow/kit_eco.mk): the tile's beside the tile's sign-off, the top's
 # after the top's closing ECO, on the ECO'd tile's views.
 KIT_TILE_STEPS := ddbp_tile-kit-eco ddbp_tile-kit-views ddbp_tile-kit-banned signoff-ddbp_tile-kit
-KIT_TOP_STEPS := ddbp-kit-eco ddbp-kit-banned signoff-ddbp-kit
+KIT_TOP_STEPS := ddbp-kit-eco ddbp-kit-banned check-kit-slvt signoff-ddbp-kit check-kit-ir-sum check-kit-flat-timing
 
 signoff:
 	$(MAKE) ddbp_tile-finish
@@ -128,6 +131,11 @@ signoff:
 		"$(KIT_TOP_STEPS)"; \
 	top=$$?; \
 	[ $$levels -eq 0 ] && [ $$top -eq 0 ]
+
+# Release: the same run with the release bars.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_MODE=--release
 
 # CI
 # Function checks and the flow run side by side, about fourteen cores in all.

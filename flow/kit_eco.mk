@@ -66,10 +66,24 @@ ddbp-kit-banned: $(call eco_results,ddbp,kit)/6_final.odb
 	$(MAKE) --no-print-directory check-banned BANNED_TILE= BANNED_TOP=$<
 
 signoff-ddbp_tile-kit: $(kit_tile).odb $(kit_tile).gds
-	signoff run signoff/ddbp_tile_kit.toml --record -j $(KIT_SIGNOFF_CORES) --out build/signoff/ddbp_tile_kit
+	signoff run signoff/ddbp_tile_kit.toml $(SIGNOFF_MODE) -j $(KIT_SIGNOFF_CORES) --out build/signoff/ddbp_tile_kit
 
 signoff-ddbp-kit: $(call eco_results,ddbp,kit)/6_final.odb $(call eco_results,ddbp,kit)/6_final.gds $(KIT_TILE_VIEWS)
-	signoff run signoff/ddbp_kit.toml --record -j $(KIT_SIGNOFF_CORES) --out build/signoff/ddbp_kit
+	signoff run signoff/ddbp_kit.toml $(SIGNOFF_MODE) -j $(KIT_SIGNOFF_CORES) --out build/signoff/ddbp_kit
+
+# OWN CHECKS ON THE KIT LEVELS
+# The SLVT share, the IR sum and flat timing again, on the ECO'd databases and
+# their sign-off runs, with the updated Liberty.
+.PHONY: check-kit-slvt check-kit-ir-sum check-kit-flat-timing
+check-kit-slvt: $(kit_tile).odb $(call eco_results,ddbp,kit)/6_final.odb
+	$(odb_python) tests/signoff/slvt_share.py --tile $(kit_tile).odb --top $(call eco_results,ddbp,kit)/6_final.odb
+
+check-kit-ir-sum:
+	$(MAKE) --no-print-directory check-ir-sum IR_TILE_RUN=build/signoff/ddbp_tile_kit IR_TOP_RUN=build/signoff/ddbp_kit
+
+check-kit-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TILE_OUT=build/signoff/ddbp_tile_kit FLAT_TOP_OUT=build/signoff/ddbp_kit \
+		FLAT_TIMING_DIR=build/flat_timing_kit FLAT_FLOW_VARS='$(kit_updated)'
 
 # The kit steps of make signoff alone, from the closed levels. A failing step
 # does not stop the others, and the target fails at the end if any did.

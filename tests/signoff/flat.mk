@@ -6,6 +6,7 @@ FLAT_FUNC_SDC ?= constraints/ddbp_func.sdc
 FLAT_SHIFT_SDC ?= constraints/ddbp_shift.sdc
 FLAT_TIMING_DIR ?= build/flat_timing
 FLAT_TIMEOUT ?= 3600
+FLAT_FLOW_VARS ?=
 FLAT_THREADS := 2
 
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
@@ -20,12 +21,13 @@ flat_inputs = $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC) \
 
 # The corner's libraries are those of the tile's flow configuration: the kit's
 # NLDM files for its threshold voltages and the typical SRAM view.
+# FLAT_FLOW_VARS can point that configuration at the updated kit.
 .PHONY: check-flat-timing $(flat_session_targets)
 $(flat_session_targets): flat-timing-%:
 	@rm -rf $(FLAT_TIMING_DIR)/$* $(FLAT_TIMING_DIR)/$*.log
 	@mkdir -p $(FLAT_TIMING_DIR)/$*
 	@libs="$$(MAKEFLAGS= make --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ddbp_tile/config.mk \
-		WORK_HOME=$(CURDIR)/$(FLAT_TIMING_DIR)/flow print-$(call flat_libs,$(call flat_corner,$*)) \
+		WORK_HOME=$(CURDIR)/$(FLAT_TIMING_DIR)/flow $(FLAT_FLOW_VARS) print-$(call flat_libs,$(call flat_corner,$*)) \
 		| sed -n 's/^$(call flat_libs,$(call flat_corner,$*)): //p')"; \
 	start=$$(date +%s); \
 	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_SDC=$(call flat_sdc,$(call flat_mode,$*)) \
