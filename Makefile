@@ -106,7 +106,7 @@ SIGNOFF_LOGS := build/signoff-logs
 OWN_CHECKS := check-slvt check-floorplan-targets check-four-state check-four-state-broken \
 	ddbp_tile-scan-shift ddbp_tile-scan-shift-broken ddbp-scan-shift ddbp-scan-shift-broken
 final_stages := SCAN_STAGE=6_final TOP_SCAN_STAGE=6_final \
-	TOP_SCAN_DIR=$(call closed,ddbp) CHECK_TOP_DIR=$(call closed,ddbp)
+	TOP_SCAN_DIR=$(call closed,ddbp) CHECK_TOP_DIR=$(call closed,ddbp) XSIM_TOP_ODB=$(call closed,ddbp)/6_final.odb
 
 .PHONY: signoff signoff-ddbp_tile signoff-ddbp
 signoff-ddbp_tile: $(call results,ddbp_tile)/6_final.odb

@@ -85,6 +85,18 @@ check-kit-flat-timing:
 	$(MAKE) --no-print-directory check-flat-timing FLAT_TILE_OUT=build/signoff/ddbp_tile_kit FLAT_TOP_OUT=build/signoff/ddbp_kit \
 		FLAT_TIMING_DIR=build/flat_timing_kit FLAT_FLOW_VARS='$(kit_updated)'
 
+# The scan chains and the four-state check on the ECO'd netlists
+kit_netlists = SCAN_DIR=build/scan_shift_kit SCAN_STAGE=6_final SCAN_TILE_ODB=$(kit_tile).odb \
+	TOP_SCAN_DIR=$(call eco_results,ddbp,kit) TOP_SCAN_STAGE=6_final \
+	XSIM_DIR=build/xsim_kit XSIM_TILE_ODB=$(kit_tile).odb XSIM_TOP_ODB=$(call eco_results,ddbp,kit)/6_final.odb
+
+.PHONY: check-kit-scan-shift check-kit-four-state
+check-kit-scan-shift:
+	$(MAKE) --no-print-directory ddbp_tile-scan-shift ddbp-scan-shift $(kit_netlists)
+
+check-kit-four-state:
+	$(MAKE) --no-print-directory check-four-state $(kit_netlists)
+
 # The kit steps of make signoff alone, from the closed levels. A failing step
 # does not stop the others, and the target fails at the end if any did.
 signoff-kit:

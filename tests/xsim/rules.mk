@@ -1,9 +1,12 @@
 # FOUR-STATE RESET CHECK
 # Both netlists are written from the odb of XSIM_STAGE. Until the top and the
-# tile reach the same stage, each can be set on its own.
+# tile reach the same stage, each can be set on its own. XSIM_TILE_ODB and
+# XSIM_TOP_ODB name databases of another variant, with a folder of their own.
 XSIM_STAGE ?= 6_final
 XSIM_TILE_STAGE ?= $(XSIM_STAGE)
 XSIM_TOP_STAGE ?= $(XSIM_STAGE)
+XSIM_TILE_ODB ?= $(call results,ddbp_tile)/$(XSIM_TILE_STAGE).odb
+XSIM_TOP_ODB ?= $(call results,ddbp)/$(XSIM_TOP_STAGE).odb
 XSIM_DIR := build/xsim
 xsim_tile_netlist := $(XSIM_DIR)/ddbp_tile_$(XSIM_TILE_STAGE).v
 xsim_top_netlist := $(XSIM_DIR)/ddbp_$(XSIM_TOP_STAGE).v
@@ -17,12 +20,12 @@ $(XSIM_DIR)/cells.v: tests/scan_shift/cell_models.py
 
 # The netlist is written under a temporary name, so that a failed run leaves
 # no file that make would take as up to date.
-$(xsim_tile_netlist): $(call results,ddbp_tile)/$(XSIM_TILE_STAGE).odb tests/scan_shift/netlist.tcl
+$(xsim_tile_netlist): $(XSIM_TILE_ODB) tests/scan_shift/netlist.tcl
 	mkdir -p $(XSIM_DIR)
 	ODB_FILE=$< NETLIST_FILE=$@.part $(OPENROAD) -exit -no_init -threads 4 tests/scan_shift/netlist.tcl > $(@:.v=.log) 2>&1
 	mv $@.part $@
 
-$(xsim_top_netlist): $(call results,ddbp)/$(XSIM_TOP_STAGE).odb tests/scan_shift/netlist.tcl
+$(xsim_top_netlist): $(XSIM_TOP_ODB) tests/scan_shift/netlist.tcl
 	mkdir -p $(XSIM_DIR)
 	ODB_FILE=$< NETLIST_FILE=$@.part $(OPENROAD) -exit -no_init -threads 4 tests/scan_shift/netlist.tcl > $(@:.v=.log) 2>&1
 	mv $@.part $@
