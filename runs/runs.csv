@@ -22,3 +22,7 @@ tile-kit-eco-2,a222ca0,ddbp_tile,kit 6_final,58.1,0,6.3,,0,24286,3319.0,signoff-
 top-route-3,1f2bf95,ddbp,6_final,54.9,,-54.0,0,,,,signoff-third-pass.rst
 top-eco-2,a222ca0,ddbp,eco 6_final,54.7,0,3.9,,0,12884,1824.9,signoff-third-pass.rst
 top-kit-eco-1,a222ca0,ddbp,kit 6_final,39.6,,5.3,,0,12922,1835.6,signoff-third-pass.rst
+release-tile,3240e16,ddbp_tile,6_final,72.8,0,5.7,0,0,24286,3319.8,release-1.0.rst
+release-tile-kit,3240e16,ddbp_tile,kit 6_final,58.1,0,6.3,,0,24286,3319.0,release-1.0.rst
+release-top,3240e16,ddbp,eco 6_final,54.7,0,3.9,,0,12884,1824.9,release-1.0.rst
+release-top-kit,3240e16,ddbp,kit 6_final,39.6,,5.3,,0,12922,1835.6,release-1.0.rst
