@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice by reading alone, against the requirements and
-the kit's LEF and Liberty. Each finding below has a failing case that was
+the kit's LEF and Liberty, and its change for release 1.1 (a clock gate on
+every SRAM port) was reviewed in the same way before its RTL was written. Each finding below has a failing case that was
 worked through by hand, the fix now in the specification, and the test or run
 that covers it. Every bench run named below passes on the RTL in the
 sign-off bench check, and the last column says where a run is still to come.
@@ -160,6 +161,129 @@ Second review
        run, and the IR sum script. Both were over their limits in the first
        full pass. With M8 and M9 at 1.8 um every 6 um the top's IR check
        reads 1.08% for VDD and 1.04% for VSS (runs/ir-grid.rst)
+
+Release 1.1 review
+------------------
+
+The reviewers of the change had the requirements, the changed plan, the
+specification of release 1.0 and its signed-off figures. They recomputed the
+power budget from the SRAM Liberty (2.42 mW for each clock pin at 900 MHz,
+charged on every edge) and the enabled share of each port, and the timing of
+a gated SRAM clock from the kit's ICG and SRAM Liberty at SS and FF. They
+found no fault in the function: a gate withholds only edges at which its port
+is idle, and no access waits for a clock. The covering runs are those of
+release 1.1 (runs/release-1.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Full gating gives about 49 mW a tile and 400 mW for the block, while
+       gating the four bank ports alone gives 57.7 and 467 mW, inside the
+       first goals of 58 and 470 mW, so the goals passed with every window
+       gate missing
+     - high
+     - goals of 52 mW a tile and 425 mW for the block, and an own check that
+       holds each SRAM to its measured access share
+     - ``make check-macro-power`` on the tile's sign-off power report, and
+       ``make check-macro-power-broken``, which must fail on a gate held
+       open and on an SRAM clock pin taken off its gate
+   * - P2
+     - The SRAM Liberty charges 1.345 pJ on every clock edge whether or not
+       the port is enabled, so most of the saving exists only in that model,
+       and a steep row clocks both ports of one bank every cycle for about
+       290 ns, 11 mW (15.7 mA) against a workload average near 7 mW
+     - high
+     - the specification, README and integration notes call the saving an
+       estimate on that Liberty, the integration notes keep the worst-case
+       SRAM current of release 1.0, and the grid is not thinned
+     - IR runs of both levels on 1.1 with the grid of 1.0, and ``make
+       check-ir-sum``
+   * - P3
+     - The flat timing of release 1.0 on the updated kit read +23.4 ps at
+       ``u_drain.patch_tdata[46]``, which 1.1 does not touch, so a 25 ps
+       setup bar would fail before any work
+     - medium
+     - no setup bar beyond the signed-off limits, which carry 30 ps of
+       uncertainty
+     - ``make check-flat-timing`` on the updated kit in ``make signoff``
+   * - P4
+     - A gate held open changes no output, so the locked testbench cannot
+       catch its mutant, and an extra testbench does not count in the
+       mutant check
+     - medium
+     - each gate sits in the SRAM wrapper with the port's own enable net as
+       its enable, so that no enable logic is added and a fault on that net
+       also breaks the access
+     - the mutant check with the release bars on the changed RTL before
+       routing
+   * - P5
+     - The requirements give a change of architecture the plan's review
+       before design work, and a reading of the RTL afterwards against R3
+       alone would have missed P1 and P3
+     - medium
+     - the changed plan is reviewed before the RTL, with full scope
+     - these rows, committed before the RTL of the change
+   * - P6
+     - An ICGx1 drives one 25 fF SRAM clock pin with 291 ps of slew at SS
+       (314 ps with 2 fF of wire), beyond the 227 ps that the SRAM's timing
+       tables cover, and OpenSTA limits that slew only at outputs
+     - high
+     - the tile's clock script sizes every port gate to ICGx3 (101 to 109
+       ps of slew, 68 to 72 ps of delay at SS)
+     - the tile's clock report after the tree, and sign-off's electrical and
+       clock checks of the tile
+   * - P7
+     - Balanced like a register, a gate puts its SRAM clock pin behind the
+       lane registers by its own delay (42 to 44 ps at FF for an ICGx2), so
+       hold on the SRAM inputs falls from +5.7 ps to about -40 ps and needs
+       0.7k to 2k hold cells in a tile
+     - medium
+     - each gate is clocked from the input net of the leaf buffer nearest
+       its pin and takes that buffer's place, so that its SRAM clock arrives
+       with the registers of the leaf
+     - skew from the lane registers to each SRAM clock pin at SS and FF in
+       the run record, and hold at FF in the tile's sign-off
+   * - P8
+     - Repair stops at the kit's 320 ps, so a top net that closed at 318.4
+       ps in 1.0 lands 14 to 16 ps above the 304 ps goal again on the
+       updated kit
+     - medium
+     - the top's constraints hold every pin to 304 ps (95% of 320 ps) in the
+       flow, the closing ECO and sign-off
+     - the top's electrical check in sign-off
+   * - P9
+     - With every window read gate missing the block reads 392.8 + 16 x
+       2.01 = 424.99 mW and passes 425 mW, and the tile misses 52 mW by only
+       0.45 mW
+     - medium
+     - the goals are not taken as a check on the gates. The per-SRAM check
+       of P1 fails ``make signoff``
+     - ``make check-macro-power``
+   * - P10
+     - A bank read gate enabled by the close strobe (share 0.170) instead of
+       the read issued (0.085) keeps the function and both goals, and adds
+       27% to that SRAM
+     - medium
+     - the expected power of each SRAM comes from the share of its own
+       enable pins on the workload, with a tolerance that separates such a
+       case, and the wrapper asserts that every port clock edge comes with
+       the port's enable or ``scan_en``
+     - ``make check-macro-power``, and a planted gate held open that must
+       fail the sign-off bench (the ``faults`` check)
+   * - P11
+     - The specification of 1.0 says that the SRAM clock pins are on
+       ungated branches
+     - low
+     - the specification describes the port gates, their enables, their
+       test enable and the read data held between enabled edges
+     - this specification
 
 Findings of this work
 ---------------------

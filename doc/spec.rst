@@ -259,7 +259,10 @@ Memories
 --------
 
 Each lane has three ``fakeregfile_128x64`` two-port SRAMs behind the wrapper
-``ddbp_sram_2p``. Both ports are clocked by ``clk`` on ungated branches.
+``ddbp_sram_2p``. Each port is clocked through a clock gate of its own in the
+wrapper, whose enable is the net that drives the port's enable pin, so a port
+sees a clock edge only in a cycle where it reads or writes. The gates' test
+enable is ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +287,7 @@ Each lane has three ``fakeregfile_128x64`` two-port SRAMs behind the wrapper
      - as bank 0
 
 The read port returns the addressed word after the clock edge that samples a
-read enable, and keeps its output when the enable is low. A write changes the
+read enable, and keeps its output until the next enabled edge. A write changes the
 bits that the mask selects. SRAM contents are not reset. Each bank's mask is
 driven from two half-select nets, and the window's is tied to all ones.
 
@@ -385,8 +388,10 @@ by ``clk`` at 100 MHz.
 The lane clock gate covers the stepper to read-modify-write pipeline of one
 lane. It is open while the tile's registered reset is asserted, so a reset
 clears the lane, and from view start until the lane's last bank write. The
-SRAM clock pins and the registers behind the ``bc_``, ``geo_``, ``seq_`` and
-``drn_`` pins are on ungated branches.
+SRAM port gates and the registers behind the ``bc_``, ``geo_``, ``seq_`` and
+``drn_`` pins are on ungated branches. Each port gate is clocked from the
+tree level above the leaf buffers, so that its SRAM clock pin arrives with
+the lane registers.
 
 Resets
 ------
@@ -435,6 +440,8 @@ Modes
 ``func`` holds ``test_mode = 0`` and ``scan_en = 0``. ``shift`` holds
 ``test_mode = 1`` and ``scan_en = 1``. In the RTL ``test_mode`` blocks every
 SRAM read and write enable, so that shifting never changes the memories.
+In shift the SRAM port gates are open through ``scan_en``, and in a capture
+with ``test_mode`` high they stay closed.
 Every register is a scan flop. Each tile has 4 chains and the top 32, each a
 segment of top registers followed by one tile chain, inserted after
 synthesis. A lockup latch on the ungated clock, transparent while the clock
@@ -491,7 +498,8 @@ and the top at the bump points on its M9 straps, with each tile loaded by the
 current of its own run (six SRAMs at 6 mW and its logic). Tiles route signals
 on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 
-The grid is sized from the current that it carries at 0.7 V:
+The grid is sized from the current that it carries at 0.7 V, with the
+figures of release 1.0, which are the worst case of the gated SRAMs too:
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +606,78 @@ Timing
   farthest tile to the bottom edge, about 300 um.
 * SLVT is at most 28% of the cells at each level. Flops and clock buffers are
   LVT.
-* The closed design aims for 25 ps of setup margin at SS, which leaves room
-  for the kit-update ECO.
+* From release 1.1 both levels are built and signed off on the updated kit
+  from synthesis, so no kit ECO follows. Setup is held to the signed-off
+  limits, which carry 30 ps of uncertainty, with no further bar.
+* The top holds every pin to 304 ps of slew, 95% of the kit's 320 ps, so that
+  an ECO on the routed top has room.
+
+Power
+-----
+
+Power is measured on the workload run at TT, about 15,200 cycles: ten views,
+a lead-in and a drain. The SRAM Liberty charges 1.345 pJ on each rising and
+each falling clock edge of each port whether or not the port is enabled, so a
+port that is clocked every cycle costs 2.42 mW at 900 MHz. In release 1.0
+every port was, and the 48 SRAMs' clock pins took 233 mW of the block's
+597.5 mW. From release 1.1 a port is clocked only in the cycles where it is
+enabled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - enabled when
+     - share of cycles
+   * - window write
+     - a broadcast beat of the view
+     - 4.2%
+   * - window read
+     - the prefetch reads, with its two-word fill after each start
+     - 17.0%
+   * - bank read (each bank)
+     - a voxel read-modify-write reads, and the drain
+     - 8.5%
+   * - bank write (each bank)
+     - a voxel read-modify-write writes
+     - 17.0%
+
+The shares are those of tile 0 in the workload run, counted at the SRAM
+enable pins (``make port-share``, tests/power/port_share.tsv). A lane's six
+ports add up to 0.72 of a port clocked every cycle, so a tile saves
+(12 - 1.44) x 2.42 = 25.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1, expected
+     - goal
+   * - SRAM clock pins, a tile
+     - 29.1 mW
+     - 3.5 mW
+     -
+   * - tile
+     - 74.0 mW
+     - 48.4 mW
+     - 52 mW
+   * - block (8 tiles and the top's 5.4 mW)
+     - 597.5 mW
+     - 393 mW
+     - 425 mW
+
+The saving is an estimate on the SRAM's Liberty, which is a placeholder view
+of the macro. A real macro would draw less on an idle clock edge than on an
+access, and the saving would be smaller. The goals are no check of the
+gates: a whole class of 16 gates held open moves the block by 32 mW, and one
+gate by 2 mW. The per-SRAM check (``make check-macro-power``) holds each
+SRAM's internal power in the sign-off report to the share of its own enable
+pins.
+
+The power grid is not thinned for the lower average. A steep row clocks both
+ports of one bank every cycle for about 290 ns, and the grid and the IR
+figures keep release 1.0's worst case of 11 mW (15.7 mA) for each SRAM.
 
 RTL freeze
 ----------
@@ -609,3 +687,10 @@ levels were built from it to GDS and taken through a whole sign-off run, and
 none of the open items calls for an RTL change. From here on an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit message.
+
+Release 1.1 changes the SRAM wrapper alone, for the power report above: the
+SRAM clock pins took 39% of the block's power on the workload. The wrapper
+gained a clock gate on each port and an assertion that each port clock edge
+comes with the port's enable or ``scan_en``, and the lanes pass ``scan_en``
+to it. The function, the throughput (1,042 cycles a view) and the tile's pins
+are those of release 1.0.
