@@ -61,6 +61,7 @@ module ddbp_lane (
 
   ddbp_sram_2p u_window (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (window_read && !test_mode),
     .read_address  (window_read_address),
     .read_data     (window_read_data),
@@ -80,6 +81,7 @@ module ddbp_lane (
 
   ddbp_sram_2p u_bank0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   ((bank_read[0] || drain_read[0]) && !test_mode),
     .read_address  (drain_read[0] ? drain_address : bank_read_address),
     .read_data     (bank_data[0]),
@@ -91,6 +93,7 @@ module ddbp_lane (
 
   ddbp_sram_2p u_bank1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   ((bank_read[1] || drain_read[1]) && !test_mode),
     .read_address  (drain_read[1] ? drain_address : bank_read_address),
     .read_data     (bank_data[1]),
