@@ -6,13 +6,19 @@ DESIGNS := ddbp_tile ddbp
 
 # The platform assigns DONT_USE_CELLS outright, so an addition only holds from
 # the command line. DFFHQx4 is kept out so that flops stay in the DFFHQN family,
-# and the LVT lockup latches of the top's chains stay as they are placed.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DFFHQx4*
+# and the LVT lockup latches of the top's chains stay as they are placed. The
+# updated kit bans XOR2 and XNOR2 below x2, and its Liberty marks them
+# dont_use as well.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DFFHQx4* XOR2x1_ASAP7* XNOR2x1_ASAP7*
 
+# UPDATED KIT
+# Every session of both levels reads the updated kit (flow/kit.mk) in place of
+# the installed one, from synthesis on.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
-	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(kit_flow)
 
 results = build/$(1)/results/asap7/$(1)/$(or $(FLOW_VARIANT),base)
 # The closed database of each level: the tile as routed, the top after its
@@ -26,7 +32,7 @@ define design_rules
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-image $(1)-clean
 $(1): $(1)-check $(1)-image
 
-$(1)-synth $(1)-floorplan $(1)-place:
+$(1)-synth $(1)-floorplan $(1)-place: $(KIT_DIR)/update.log
 	$$(call orfs,$(1)) $$(patsubst $(1)-%,%,$$@)
 
 # The ORFS run target pipes through tee: pipefail keeps the script's exit status.
@@ -43,20 +49,19 @@ $(1)-clean:
 	rm -rf build/$(1)
 
 # Any other ORFS target, for example ddbp_tile-gui_place or ddbp_tile-print-CORE_AREA
-$(1)-%:
+$(1)-%: $(KIT_DIR)/update.log
 	$$(call orfs,$(1)) $$*
 endef
 
+include flow/kit.mk
 $(foreach design,$(DESIGNS),$(eval $(call design_rules,$(design))))
 
 include flow/ddbp/rules.mk
 include flow/ddbp_tile/rules.mk
 include flow/ir.mk
-include flow/kit.mk
 include flow/integration.mk
 include flow/eco.mk
-include flow/kit_eco.mk
-# The hand-off reads the closed and the kit variants' folders.
+# The hand-off reads the closed databases.
 include flow/handoff.mk
 include tests/signoff/rules.mk
 include tests/signoff/flat.mk
@@ -102,8 +107,9 @@ signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_MODE) -j $(SIGNOFF_CORES)
 SIGNOFF_LOGS := build/signoff-logs
 
 # The project's own checks on the final databases. The IR sum and flat timing
-# read both levels' runs, so they follow the top's.
-OWN_CHECKS := check-slvt check-floorplan-targets check-four-state check-four-state-broken \
+# read both levels' runs, so they follow the top's, and the SRAM power check
+# reads the tile's.
+OWN_CHECKS := check-slvt check-floorplan-targets check-banned check-four-state check-four-state-broken \
 	ddbp_tile-scan-shift ddbp_tile-scan-shift-broken ddbp-scan-shift ddbp-scan-shift-broken
 final_stages := SCAN_STAGE=6_final TOP_SCAN_STAGE=6_final \
 	TOP_SCAN_DIR=$(call closed,ddbp) CHECK_TOP_DIR=$(call closed,ddbp) XSIM_TOP_ODB=$(call closed,ddbp)/6_final.odb
@@ -117,18 +123,13 @@ signoff-ddbp_tile: $(call results,ddbp_tile)/6_final.odb
 signoff-ddbp: $(call closed,ddbp)/6_final.gds
 	$(call signoff_run,ddbp)
 
-# The kit-update ECO of each level follows its closed level in a lane of its
-# own (flow/kit_eco.mk): the tile's beside the tile's sign-off, the top's
-# after the top's closing ECO, on the ECO'd tile's views.
-KIT_TILE_STEPS := ddbp_tile-kit-eco ddbp_tile-kit-views ddbp_tile-kit-banned signoff-ddbp_tile-kit
-KIT_TOP_STEPS := ddbp-kit-eco ddbp-kit-banned check-kit-slvt signoff-ddbp-kit check-kit-ir-sum check-kit-flat-timing
+TILE_STEPS := signoff-ddbp_tile
 
 signoff:
 	$(MAKE) ddbp_tile-finish
-	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/levels tests/steps.sh "signoff-ddbp_tile" "$(KIT_TILE_STEPS)" "ddbp-finish ddbp-eco"; \
+	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/levels tests/steps.sh "$(TILE_STEPS)" "ddbp-finish ddbp-eco"; \
 	levels=$$?; \
-	$(final_stages) STEPS_LOG_DIR=$(SIGNOFF_LOGS)/top tests/steps.sh "signoff-ddbp check-ir-sum check-flat-timing" "$(OWN_CHECKS)" \
-		"$(KIT_TOP_STEPS)"; \
+	$(final_stages) STEPS_LOG_DIR=$(SIGNOFF_LOGS)/top tests/steps.sh "signoff-ddbp check-ir-sum check-flat-timing" "$(OWN_CHECKS)"; \
 	top=$$?; \
 	[ $$levels -eq 0 ] && [ $$top -eq 0 ]
 
@@ -140,9 +141,10 @@ release:
 # CI
 # Function checks and the flow run side by side, about fourteen cores in all.
 # The top is placed against the views of the placed tile, so that CI does not
-# route the tile.
+# route the tile. The updated kit is written first, since both the flow and
+# the sign-off configurations read it.
 .PHONY: ci
-ci:
+ci: $(KIT_DIR)/update.log
 	TILE_VIEW_STAGE=3_place tests/steps.sh "model-check signoff-function-ddbp signoff-function-ddbp_tile" "early-ddbp_tile early-ddbp ddbp-floorplan"
 
 # PICTURES

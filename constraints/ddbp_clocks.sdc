@@ -22,3 +22,8 @@ set_timing_derate -late 1.05 -net_delay
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+# SLEW
+# Repair and sign-off hold every pin to 95% of the kit's 320 ps, which leaves
+# room for a later ECO on the routed top.
+set_max_transition 304 [current_design]

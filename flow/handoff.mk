@@ -1,9 +1,8 @@
 # HAND-OFF VIEWS
 # Each level gets its database, GDS, abstract LEF, Liberty for each corner,
-# netlist, SPEF for each corner and sign-off SDC for each mode, twice: as
-# closed in build/handoff/LEVEL, and after the kit-update ECO, on the updated
-# kit, in build/handoff/kit/LEVEL. The tile's timing views are the ones that
-# the top was built or ECO'd with. The top's are written the same way, one
+# netlist, SPEF for each corner and sign-off SDC for each mode, in
+# build/handoff/LEVEL, all on the updated kit. The tile's timing views are the
+# ones that the top was built with. The top's are written the same way, one
 # corner a session, with the tiles as their own views.
 #
 # The kit's extraction rules hold one RC corner, so each level's SPEF is one
@@ -12,27 +11,22 @@ HANDOFF_DIR := $(CURDIR)/build/handoff
 CORNERS_ALL := slow typical fast
 HANDOFF_MODES := func shift
 
-# variant: closed or kit; its source folder, output folder, flow settings and
-# the tile views that the top reads
+# variant: its source folder, output folder, flow settings and the tile views
+# that the top reads
 handoff_source_closed = $(call closed,$(1))
-handoff_source_kit = $(call eco_results,$(1),kit)
 handoff_out_closed = $(HANDOFF_DIR)/$(1)
-handoff_out_kit = $(HANDOFF_DIR)/kit/$(1)
 handoff_settings_closed =
-handoff_settings_kit = $(kit_flow)
 handoff_views_closed = $(VIEWS_DIR)
-handoff_views_kit = $(KIT_VIEWS_DIR)
 handoff_tile_views_closed = $(TILE_VIEWS)
-handoff_tile_views_kit = $(KIT_TILE_VIEWS)
+HANDOFF_VARIANTS := closed
 
 handoff_files = $(foreach suffix,odb gds v,$(call handoff_out_$(2),$(1))/$(1).$(suffix)) \
 	$(foreach corner,$(CORNERS_ALL),$(call handoff_out_$(2),$(1))/$(1)_$(corner).spef $(call handoff_out_$(2),$(1))/$(1)_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_out_$(2),$(1))/$(1)_$(mode).sdc) \
 	$(call handoff_out_$(2),$(1))/$(1).lef
 
-.PHONY: handoff handoff-kit $(foreach level,$(DESIGNS),handoff-$(level) handoff-kit-$(level))
+.PHONY: handoff $(foreach level,$(DESIGNS),handoff-$(level))
 handoff: handoff-ddbp_tile handoff-ddbp
-handoff-kit: handoff-kit-ddbp_tile handoff-kit-ddbp
 
 # level, variant
 define handoff_level
@@ -57,12 +51,12 @@ $(call handoff_out_$(2),$(1))/$(1)_%.sdc: constraints/$(1)_%.sdc $(call handoff_
 		HANDOFF_SPEF=$(CURDIR)/$(call handoff_source_$(2),$(1))/6_final.spef \
 		HANDOFF_MODE_SDC=$(CURDIR)/$$< HANDOFF_SDC=$$@ OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 2' run
 endef
-$(foreach level,$(DESIGNS),$(foreach variant,closed kit,$(eval $(call handoff_level,$(level),$(variant)))))
+$(foreach level,$(DESIGNS),$(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_level,$(level),$(variant)))))
 
 # THE TILE
 # Its abstract and timing views are the ones that the top read.
 define handoff_tile
-handoff-$(if $(filter kit,$(1)),kit-)ddbp_tile: $(call handoff_files,ddbp_tile,$(1))
+handoff-ddbp_tile: $(call handoff_files,ddbp_tile,$(1))
 
 $(call handoff_out_$(1),ddbp_tile)/ddbp_tile.lef: $(handoff_views_$(1))/ddbp_tile.lef
 	mkdir -p $$(@D)
@@ -74,12 +68,12 @@ $(call handoff_out_$(1),ddbp_tile)/ddbp_tile_$(corner).lib: $(handoff_views_$(1)
 	cp $$< $$@
 )
 endef
-$(foreach variant,closed kit,$(eval $(call handoff_tile,$(variant))))
+$(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_tile,$(variant))))
 
 # THE TOP
 # Written from its final database, one corner a session
 define handoff_top
-handoff-$(if $(filter kit,$(1)),kit-)ddbp: $(call handoff_files,ddbp,$(1))
+handoff-ddbp: $(call handoff_files,ddbp,$(1))
 
 top_view_rule_$(1) = $(call orfs,ddbp) $(handoff_settings_$(1)) VIEWS_DIR=$(handoff_views_$(1)) \
 	WORK_HOME=$(HANDOFF_DIR)/work/$(1)_views \
@@ -95,4 +89,4 @@ $(call handoff_out_$(1),ddbp)/ddbp_typical.lib $(call handoff_out_$(1),ddbp)/ddb
 		$(call handoff_source_$(1),ddbp)/6_final.odb flow/lib/views.tcl flow/ddbp/views.sdc $(handoff_tile_views_$(1))
 	$$(top_view_rule_$(1)) VIEW_CORNER=$$* RUN_LOG_NAME_STEM=views_$$* run
 endef
-$(foreach variant,closed kit,$(eval $(call handoff_top,$(variant))))
+$(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_top,$(variant))))

@@ -2,9 +2,9 @@
 # The top's pins along the inner edges and the bottom edge, from its abstract
 # LEF, into doc/pin_order.rst. The LEF's SIZE gives only the bounding
 # rectangle, so the L's inner corner comes from the tile LEF as in the flow.
-# The table is generated from the kit-update ECO's views (make handoff-kit).
-PIN_ORDER_LEF ?= build/handoff/kit/ddbp/ddbp.lef
-PIN_ORDER_TILE_LEF ?= build/handoff/kit/ddbp_tile/ddbp_tile.lef
+# The table is generated from the hand-off views (make handoff).
+PIN_ORDER_LEF ?= build/handoff/ddbp/ddbp.lef
+PIN_ORDER_TILE_LEF ?= build/handoff/ddbp_tile/ddbp_tile.lef
 PIN_ORDER_RST ?= doc/pin_order.rst
 PIN_ORDER_DIR := build/pin_order
 

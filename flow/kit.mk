@@ -7,6 +7,15 @@ KIT_SETTINGS_DIR := build/kit-settings
 KIT_LOG := build/kit-update.log
 KIT_SETTINGS := WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TC_NLDM_LIB_FILES SET_RC_TCL RCX_RULES TECH_LEF
 
+# The flow's settings for the updated kit. The final report's own load reads
+# LAYER_PARASITICS_FILE, not SET_RC_TCL, so both are set.
+kit_updated = LIB_DIR=$(CURDIR)/$(KIT_DIR)/lib RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns.rules \
+	SET_RC_TCL=$(CURDIR)/$(KIT_DIR)/setRC.tcl
+kit_flow = $(kit_updated) LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_DIR)/setRC.tcl
+
+$(KIT_DIR)/update.log:
+	$(MAKE) --no-print-directory kit-update
+
 kit_print = MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) $(2)
 
@@ -29,8 +38,6 @@ kit-update:
 KIT_TRIAL_DIR ?= build/kit-trial
 KIT_TRIAL_THREADS := 1
 KIT_TRIAL_RULES := stock updated
-kit_updated = LIB_DIR=$(CURDIR)/$(KIT_DIR)/lib RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns.rules \
-	SET_RC_TCL=$(CURDIR)/$(KIT_DIR)/setRC.tcl
 kit_setting = $$(sed -n 's/^$(2): //p' $(1))
 kit_trial_tables := $(foreach level,$(DESIGNS),$(foreach rules,$(KIT_TRIAL_RULES),\
 	$(foreach corner,slow fast,$(KIT_TRIAL_DIR)/$(level)/$(rules)-$(corner).tsv)))

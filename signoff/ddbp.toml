@@ -11,6 +11,33 @@ synth = "build/ddbp/results/asap7/ddbp/base/1_2_yosys.v"
 odb = "build/ddbp/results/asap7/ddbp/$variant/6_final.odb"
 gds = "build/ddbp/results/asap7/ddbp/$variant/6_final.gds"
 
+# UPDATED KIT
+# Built and judged on the updated kit from synthesis: Liberty with the banned
+# cells marked dont_use, and extraction rules with the capacitance of M2 to M5
+# raised by 10% (make kit-update)
+[[corner]]
+name = "SS"
+role = "slow"
+lib = "build/kit/lib/*_SS_nldm_*.lib*"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = "build/kit/lib/*_TT_nldm_*.lib*"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = "build/kit/lib/*_FF_nldm_*.lib*"
+rcx = "build/kit/rcx_patterns.rules"
+
+# Power on the workload at TT with the SRAM ports clocked only when accessed
+[[goal]]
+figure = "power_mw"
+max = 425
+
 # Budgets the specification sets beyond the locked ones.
 [[timing.port]]
 name = "rst_n"
@@ -99,3 +126,9 @@ reason = "address bits 1:0 are ignored and no writable register field lies above
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "the register file answers every access with OKAY"
+
+# A clock gate held open leaves every output as it was, so the wrapper's
+# assertion on each port clock edge must fail the bench.
+[[fault]]
+patch = "tests/faults/port_gate_open.patch"
+fails = "bench"

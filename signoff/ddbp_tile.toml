@@ -1,10 +1,41 @@
 include = ["signoff/ddbp_tile.limits.toml", "signoff/ddbp_tile.power.toml"]
 design = "designs/ddbp_tile.json"
 
+# -D tile_variant=NAME judges another variant of the routed tile.
+[vars]
+tile_variant = "base"
+
 [files]
 synth = "build/ddbp_tile/results/asap7/ddbp_tile/base/1_2_yosys.v"
-odb = "build/ddbp_tile/results/asap7/ddbp_tile/base/6_final.odb"
-gds = "build/ddbp_tile/results/asap7/ddbp_tile/base/6_final.gds"
+odb = "build/ddbp_tile/results/asap7/ddbp_tile/$tile_variant/6_final.odb"
+gds = "build/ddbp_tile/results/asap7/ddbp_tile/$tile_variant/6_final.gds"
+
+# UPDATED KIT
+# Built and judged on the updated kit from synthesis: Liberty with the banned
+# cells marked dont_use, and extraction rules with the capacitance of M2 to M5
+# raised by 10% (make kit-update)
+[[corner]]
+name = "SS"
+role = "slow"
+lib = "build/kit/lib/*_SS_nldm_*.lib*"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = "build/kit/lib/*_TT_nldm_*.lib*"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = "build/kit/lib/*_FF_nldm_*.lib*"
+rcx = "build/kit/rcx_patterns.rules"
+
+# Power on the workload at TT with the SRAM ports clocked only when accessed
+[[goal]]
+figure = "power_mw"
+max = 52
 
 # Tile budgets: a top-to-tile flight may take 60% of the period, so each side
 # of the pin gets 600 ps from its own register.
@@ -32,3 +63,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
+
+# A clock gate held open leaves every output as it was, so the wrapper's
+# assertion on each port clock edge must fail the bench.
+[[fault]]
+patch = "tests/faults/port_gate_open.patch"
+fails = "bench"

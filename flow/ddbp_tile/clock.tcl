@@ -1,12 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# SRAM CLOCK PINS
-# Each SRAM gets a clock buffer of its own beside its clock pins, of the
-# same cell as the leaf buffer of the ungated register tree nearest them, and
-# driven by that leaf buffer's input net. Its clock then arrives with the
-# registers of that leaf. Hung on the leaf net itself, the two 25 fF clock
-# pins and up to 40 um of wire held one SRAM's clock 110 ps behind the
-# registers at FF, beyond what hold repair could mend.
+# SRAM PORT GATES
+# Each port gate stands beside the SRAM clock pin that it drives and is
+# clocked from the input net of the ungated leaf buffer nearest that pin, so
+# that the gated SRAM clock arrives with the registers of that leaf, the gate
+# taking the place of the leaf buffer. The read gate takes the row of its pin
+# and the write gate the row below.
 namespace eval ddbp {
   set block [ord::get_db_block]
 
@@ -24,8 +23,11 @@ namespace eval ddbp {
     }
   }
 
-  foreach inst [instances_of $sram_master] {
-    lassign [[$inst findITerm rclk] getAvgXY] found pin_x pin_y
+  foreach entry $sram_gates {
+    lassign $entry sram_name pin gate_name
+    set inst [$block findInst $sram_name]
+    set gate [$block findInst $gate_name]
+    lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
     set pin_x [microns $pin_x]
     set pin_y [microns $pin_y]
     set best ""
@@ -38,20 +40,20 @@ namespace eval ddbp {
       }
     }
 
-    # The buffer stands just outside the pin edge, in the hold-buffer strip.
-    set outward [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
-    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_[incr sram_clock_count]]
-    $buffer setLocation [dbu [expr {$pin_x + $outward * $sram_clock_reach}]] [dbu $pin_y]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    set clock_net [odb::dbNet_create $block [$buffer getName]_out]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm Y] connect $clock_net
-    foreach pin {rclk wclk} {
-      [$inst findITerm $pin] connect $clock_net
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    set width [microns [[$gate getMaster] getWidth]]
+    if {[$inst getOrient] eq "MY"} {
+      set gate_x [expr {$pin_x + $sram_clock_reach}]
+    } else {
+      set gate_x [expr {$pin_x - $sram_clock_reach - $width}]
     }
-    utl::info FLW 952 [format "%s clocked by %s beside the input of %s, %.1f um away" \
-      [$inst getName] [$buffer getName] [$best getName] $best_distance]
+    set gate_y [expr {$pin eq "rclk" ? $pin_y : $pin_y - $row_height}]
+    $gate setLocation [dbu $gate_x] [dbu $gate_y]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    utl::info FLW 952 [format "%s/%s gated by %s beside the input of %s, %.1f um away" \
+      [$inst getName] $pin [$gate getName] [$best getName] $best_distance]
   }
   detailed_placement
 }

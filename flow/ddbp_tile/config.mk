@@ -40,7 +40,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
-export DFF_LIB_FILE = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export DFF_LIB_FILE = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 

@@ -5,9 +5,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # M5 at 19. The stock value makes the tree builder and repair overbuild.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, which
-# reaches them well before the registers. Their clock pins are taken off the
+# SRAM PORT GATES
+# The tree builder would give each SRAM port gate a branch of its own, which
+# reaches the gate well before the registers. The gates are taken off the
 # clock net here and hung on the register tree after it is built.
 namespace eval ddbp {
   set block [ord::get_db_block]
@@ -20,16 +20,17 @@ namespace eval ddbp {
     }
   }
 
-  set sram_clock_pins {}
+  set sram_gates {}
   foreach inst [instances_of $sram_master] {
     foreach pin {rclk wclk} {
-      set iterm [$inst findITerm $pin]
+      set gate [port_gate $inst $pin]
+      set iterm [$gate findITerm CLK]
       if {[$iterm getNet] ne $clock_net} {
-        utl::error FLW 950 "[$inst getName]/$pin is not on [$clock_net getName]"
+        utl::error FLW 950 "[$gate getName]/CLK is not on [$clock_net getName]"
       }
       $iterm disconnect
-      lappend sram_clock_pins [list [$inst getName] $pin]
+      lappend sram_gates [list [$inst getName] $pin [$gate getName]]
     }
   }
-  utl::info FLW 951 "[llength $sram_clock_pins] SRAM clock pins held back, [llength $ungated_flops] flops on the ungated tree"
+  utl::info FLW 951 "[llength $sram_gates] SRAM port gates held back, [llength $ungated_flops] flops on the ungated tree"
 }

@@ -6,7 +6,7 @@ FLAT_FUNC_SDC ?= constraints/ddbp_func.sdc
 FLAT_SHIFT_SDC ?= constraints/ddbp_shift.sdc
 FLAT_TIMING_DIR ?= build/flat_timing
 FLAT_TIMEOUT ?= 3600
-FLAT_FLOW_VARS ?=
+FLAT_FLOW_VARS ?= $(kit_updated)
 FLAT_THREADS := 2
 
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
@@ -19,9 +19,9 @@ flat_libs = $(if $(filter slow,$(1)),SLOW,FAST)_LIB_FILES
 flat_inputs = $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC) \
 	$(foreach out,$(FLAT_TILE_OUT) $(FLAT_TOP_OUT),$(out)/layout/final.v $(out)/parasitics/SS.spef $(out)/parasitics/FF.spef)
 
-# The corner's libraries are those of the tile's flow configuration: the kit's
-# NLDM files for its threshold voltages and the typical SRAM view.
-# FLAT_FLOW_VARS can point that configuration at the updated kit.
+# The corner's libraries are those of the tile's flow configuration on the
+# updated kit: its NLDM files for the tile's threshold voltages and the
+# typical SRAM view.
 .PHONY: check-flat-timing $(flat_session_targets)
 $(flat_session_targets): flat-timing-%:
 	@rm -rf $(FLAT_TIMING_DIR)/$* $(FLAT_TIMING_DIR)/$*.log
