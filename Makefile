@@ -65,6 +65,8 @@ include flow/eco.mk
 include flow/handoff.mk
 include tests/signoff/rules.mk
 include tests/signoff/flat.mk
+include tests/power/rules.mk
+include tests/signoff/sram_skew.mk
 include tests/xsim/rules.mk
 
 # MODEL
@@ -123,7 +125,7 @@ signoff-ddbp_tile: $(call results,ddbp_tile)/6_final.odb
 signoff-ddbp: $(call closed,ddbp)/6_final.gds
 	$(call signoff_run,ddbp)
 
-TILE_STEPS := signoff-ddbp_tile
+TILE_STEPS := signoff-ddbp_tile check-macro-power sram-skew check-macro-power-broken
 
 signoff:
 	$(MAKE) ddbp_tile-finish

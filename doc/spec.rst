@@ -615,7 +615,7 @@ Timing
 Power
 -----
 
-Power is measured on the workload run at TT, about 15,200 cycles: ten views,
+Power is measured on the workload run at TT, 15,085 cycles: ten views,
 a lead-in and a drain. The SRAM Liberty charges 1.345 pJ on each rising and
 each falling clock edge of each port whether or not the port is enabled, so a
 port that is clocked every cycle costs 2.42 mW at 900 MHz. In release 1.0

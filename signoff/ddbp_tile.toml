@@ -1,7 +1,8 @@
 include = ["signoff/ddbp_tile.limits.toml", "signoff/ddbp_tile.power.toml"]
 design = "designs/ddbp_tile.json"
 
-# -D tile_variant=NAME judges another variant of the routed tile.
+# -D tile_variant=broken_gates judges a copy with planted clock-gate faults
+# (tests/power/rules.mk).
 [vars]
 tile_variant = "base"
 
