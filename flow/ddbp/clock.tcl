@@ -288,6 +288,39 @@ namespace eval ddbp {
     utl::warn FLW 967 "clock not balanced within $balance_tolerance ps after six rounds"
   }
 
+  # LOCKUP LATCHES
+  # Each lockup latch is clocked from the end of its tile's spine, the net on
+  # the tile's clock pin, so that the half cycle from its opening edge to the
+  # tile's chain head does not depend on the register tree. On the register
+  # tree a latch opens a tile insertion delay after its tile's pin, which
+  # leaves that half cycle only tens of ps, and one latch behind the
+  # long-wire buffers of its branch missed setup into its tile by 37.4 ps at
+  # SS. From the spine the latch closes that insertion delay before the top's
+  # registers launch, which is its hold margin. The segment's last register
+  # then reaches the latch while it is transparent and borrows part of the
+  # half cycle, which the short net to the tile pin leaves free.
+  set latches 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    set tile ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
+        set tile [$iterm getInst]
+      }
+    }
+    if {$tile eq ""} {
+      utl::error FLW 974 "[$inst getName] drives no tile"
+    }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$tile findITerm clk] getNet]
+    incr latches
+  }
+  utl::info FLW 975 "$latches lockup latches clocked from their tiles' spines"
+  settle
+
   utl::info FLW 969 [format "lite registers %.1f ps, core registers %.1f ps" \
     [mean_arrival $lite_registers] [mean_arrival $registers]]
   dict for {name start} $spine_starts {
