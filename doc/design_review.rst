@@ -171,8 +171,10 @@ power budget from the SRAM Liberty (2.42 mW for each clock pin at 900 MHz,
 charged on every edge) and the enabled share of each port, and the timing of
 a gated SRAM clock from the kit's ICG and SRAM Liberty at SS and FF. They
 found no fault in the function: a gate withholds only edges at which its port
-is idle, and no access waits for a clock. The covering runs are those of
-release 1.1 (runs/release-1.1.rst).
+is idle, and no access waits for a clock. The covering runs were made on
+the first build of release 1.1 (runs/release-1.1-build.rst). All of them
+passed except flat timing (P3), which misses hold at FF by 5.4 ps on a port
+register and is open.
 
 .. list-table::
    :header-rows: 1

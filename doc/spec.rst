@@ -446,10 +446,11 @@ Every register is a scan flop. Each tile has 4 chains and the top 32, each a
 segment of top registers followed by one tile chain, inserted after
 synthesis. A lockup latch on the ungated clock, transparent while the clock
 is low, joins each segment to its tile chain. It is placed in the row below
-the tile pin that it drives, and is clocked from the end of that tile's
-clock spine, the net on the tile's clock pin. It therefore opens half a
-cycle before the tile's chain head captures and closes a tile insertion
-delay before the top's registers launch. The segment's last register is on
+the tile pin that it drives. The four latches of a tile share a clock
+buffer beside them, driven from the input of the last buffer of that tile's
+clock spine, so a latch opens with the tile's clock pin, half a cycle before
+the tile's chain head captures, and closes a tile insertion delay before
+the top's registers launch. The segment's last register is on
 the register tree, so its data reaches the latch while it is transparent and
 borrows part of that half cycle, which the short net to the tile pin
 leaves free.

@@ -289,17 +289,20 @@ namespace eval ddbp {
   }
 
   # LOCKUP LATCHES
-  # Each lockup latch is clocked from the end of its tile's spine, the net on
-  # the tile's clock pin, so that the half cycle from its opening edge to the
-  # tile's chain head does not depend on the register tree. On the register
-  # tree a latch opens a tile insertion delay after its tile's pin, which
-  # leaves that half cycle only tens of ps, and one latch behind the
-  # long-wire buffers of its branch missed setup into its tile by 37.4 ps at
-  # SS. From the spine the latch closes that insertion delay before the top's
-  # registers launch, which is its hold margin. The segment's last register
-  # then reaches the latch while it is transparent and borrows part of the
-  # half cycle, which the short net to the tile pin leaves free.
-  set latches 0
+  # The lockup latches of each tile are clocked by a buffer of their own
+  # beside them, driven by the input net of the last buffer of that tile's
+  # spine, so that they open with the tile's pin. The half cycle from a
+  # latch's opening edge to the tile's chain head then does not depend on the
+  # register tree. On the register tree a latch opens a tile insertion delay
+  # after its tile's pin, which leaves that half cycle only tens of ps, and
+  # one latch behind the long-wire buffers of its branch missed setup into
+  # its tile by 37.4 ps at SS. Hung on the spine's last net itself, behind
+  # the tile's clock pin, the latches' clock slew read 79 ps at TT against
+  # 60. From the spine the latch closes that insertion delay before the
+  # top's registers launch, which is its hold margin. The segment's last
+  # register then reaches the latch while it is transparent and borrows part
+  # of the half cycle, which the short net to the tile pin leaves free.
+  set tile_latches {}
   foreach inst [$block getInsts] {
     if {![string match scan_lockup_* [$inst getName]]} {
       continue
@@ -307,18 +310,38 @@ namespace eval ddbp {
     set tile ""
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
-        set tile [$iterm getInst]
+        set tile [[$iterm getInst] getName]
       }
     }
     if {$tile eq ""} {
       utl::error FLW 974 "[$inst getName] drives no tile"
     }
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [[$tile findITerm clk] getNet]
-    incr latches
+    dict lappend tile_latches $tile $inst
   }
-  utl::info FLW 975 "$latches lockup latches clocked from their tiles' spines"
+  dict for {tile latches} $tile_latches {
+    set spine_end ""
+    foreach iterm [[[[$block findInst $tile] findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set spine_end [$iterm getInst]
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach latch $latches {
+      lassign [$latch getLocation] x y
+      set sum_x [expr {$sum_x + [microns $x]}]
+      set sum_y [expr {$sum_y + [microns $y]}]
+    }
+    set count [llength $latches]
+    set buffer [clock_buffer $delay_master lockup_clock [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+      [[$spine_end findITerm A] getNet]]
+    foreach latch $latches {
+      set clock_pin [$latch findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [output_net $buffer]
+    }
+    utl::info FLW 975 "$tile: $count lockup latches clocked by [$buffer getName], beside the input of [$spine_end getName]"
+  }
   settle
 
   utl::info FLW 969 [format "lite registers %.1f ps, core registers %.1f ps" \
