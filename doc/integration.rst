@@ -29,10 +29,11 @@ edge under the top's slot.
 
 Ports, registers and their timing at the ports are given in the interface
 note, and the arithmetic and behaviour in the specification. These notes
-give what the chip must provide around the block. Figures of runs are from
-the closing run (runs/signoff-third-pass.rst) unless a figure names another
-run. The pins, their order and the outline are the same as closed and after
-the kit-update ECO.
+give what the chip must provide around the block. Release 1.1 is built and
+signed off on the updated kit, and keeps the pins, their order, the outline
+and the power grid of release 1.0. Figures of runs are from the sign-off
+build of release 1.1 (runs/release-1.1-build.rst) unless a figure names
+another run.
 
 Clocks
 ------
@@ -224,6 +225,15 @@ drop up to the bumps comes on top of the block's 2%. That is on average
 about 8.2 mA a VDD bump and 10.3 mA a VSS bump, and 11.5 mA a bump over a
 tile.
 
+These currents are those of release 1.0, whose SRAM ports were clocked
+every cycle, and the chip's grid should be sized for them. From release 1.1
+an SRAM port is clocked only when it reads or writes, and the workload at TT
+draws 393.0 mW (48.4 mW a tile) in sign-off. That figure is an estimate
+on the SRAM's placeholder Liberty, which charges every clock edge whether or
+not the port is enabled, and a steep row clocks both ports of one bank
+every cycle for about 290 ns. One SRAM can therefore still draw 11 mW
+(15.7 mA), as in 1.0, and the block's grid was not thinned.
+
 .. list-table:: Worst static IR drop, % of 0.7 V, sign-off
    :header-rows: 1
 
@@ -233,19 +243,20 @@ tile.
      - VSS
    * - tile
      - 0.6
-     - 0.405
-     - 0.37
+     - 0.319
+     - 0.329
    * - top
      - 1.4
-     - 1.08
-     - 1.04
+     - 0.716
+     - 0.978
    * - both levels (``make check-ir-sum``)
      - 2.0
-     - 1.49
-     - 1.41
+     - 1.035
+     - 1.307
 
-The figures are those of the second full pass (runs/signoff-second-pass.rst),
-whose grid the closing run keeps.
+The figures are those of the 1.1 build (runs/release-1.1-build.rst), on the
+grid of release 1.0. The sign-off IR runs load each SRAM with the assumed 6
+mW, so the lower workload power of 1.1 moves them only through the logic.
 
 Scan
 ----
@@ -292,11 +303,9 @@ switching is not timed.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level as closed into
-``build/handoff/LEVEL``, and ``make handoff-kit`` those after the kit-update
-ECO, on the updated kit, into ``build/handoff/kit/LEVEL``; ``LEVEL`` is
-``ddbp`` or ``ddbp_tile``. The tile's abstract and timing views are those
-that the top was built (or ECO'd) with. The top's are written from its final
+``make handoff`` writes the views of each level, on the updated kit, into
+``build/handoff/LEVEL``, where ``LEVEL`` is ``ddbp`` or ``ddbp_tile``. The
+tile's abstract and timing views are those that the top was built with. The top's are written from its final
 database, one corner a session, with the tiles as their own views.
 
 .. list-table::
@@ -323,8 +332,8 @@ database, one corner a session, with the tiles as their own views.
      -
    * - parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
-     - the kit's extraction rules (and the updated kit's) hold one RC
-       corner, so the three files are one extraction of the final layout
+     - the updated kit's extraction rules hold one RC corner, so the three
+       files are one extraction of the final layout
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the sign-off constraints of each mode, written flat by OpenSTA from
@@ -348,8 +357,8 @@ Pin order
 
 The table below is generated from the hand-off LEF by ``make pin-order``,
 which fails if a pin lies on no edge or on another edge than its group's.
-The kit-update ECO keeps every pin (``frozen`` pins and pin order in its
-sign-off), so the table holds for the ECO'd views too. The bridge meets the stream pins in this
-order along both inner edges.
+Release 1.1 keeps every pin of release 1.0 in place, and the table came out
+unchanged from its views. The bridge meets the stream pins in this order
+along both inner edges.
 
 .. include:: pin_order.rst

@@ -67,3 +67,32 @@ sees the view running, about 50 edges inside the spans over which the run
 passes on the RTL. With ``&& !test_mode`` removed by hand from the window
 read enable, the run fails at edge 44,109 (patch 5, row 1, beat 56 holds the
 sums of window word 0 where the model, with the held word, has zero).
+
+Release 1.1
+-----------
+
+On the RTL of release 1.1 (commit a6de2d5, a clock gate on each SRAM port)
+the mutants check passed at both levels with the release bars, before the
+layout was routed: ``ddbp`` with survivors 2 and 28 and ``ddbp_tile`` with
+survivors 6, 8 and 29. Survivors 2, 28, 6 and 29 are the ones above. The
+configurations have no extra bench, so the bars are those of a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - mutant
+     - outcome
+   * - ``ddbp_tile`` 8
+     - the test enable of one SRAM port gate inverted, so that the gate is
+       open at every edge in ``func``
+     - the SRAM port changes nothing while its enable is low, so no output
+       differs. The mutants check simulates a netlist that Yosys writes from
+       the RTL, without the wrapper's assertions. With the mutant written by
+       hand into every write gate, all twelve bench runs on the RTL fail on
+       the assertion that a port clock edge comes with its enable or
+       ``scan_en`` (``ddbp_sram_2p: write port clocked with its enable
+       low``). On the final netlists ``make check-macro-power`` catches such
+       a gate by the SRAM's power, and ``make check-macro-power-broken``
+       shows it failing on a gate held open
+

@@ -26,3 +26,6 @@ release-tile,3240e16,ddbp_tile,6_final,72.8,0,5.7,0,0,24286,3319.8,release-1.0.r
 release-tile-kit,3240e16,ddbp_tile,kit 6_final,58.1,0,6.3,,0,24286,3319.0,release-1.0.rst
 release-top,3240e16,ddbp,eco 6_final,54.7,0,3.9,,0,12884,1824.9,release-1.0.rst
 release-top-kit,3240e16,ddbp,kit 6_final,39.6,,5.3,,0,12922,1835.6,release-1.0.rst
+tile-1.1-build,8528cba,ddbp_tile,6_final,42.0,0,1.2,0,0,24645,3348.7,release-1.1-build.rst
+top-1.1-first,d0ebc00,ddbp,6_final,-37.4,,-23.3,0,0,,,release-1.1-build.rst
+top-1.1-eco,ad70728,ddbp,eco 6_final,0.0,,4.3,0,0,14615,2071.6,release-1.1-build.rst
