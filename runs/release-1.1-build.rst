@@ -201,8 +201,12 @@ Hung on the net of its tile's clock pin, each latch shares that net's slew,
 which the tile pin's load sets. The flow now gives the four latches of each
 tile a clock buffer of their own beside them, driven by the input net of the
 spine's last buffer, so that the latches still open with the tile's pin
-(flow/ddbp/clock.tcl, LOCKUP LATCHES). That top has not yet been through its
-closing ECO and sign-off, and the row stands in signoff/pending.
+(flow/ddbp/clock.tcl, LOCKUP LATCHES). The top was rebuilt with it from its
+clock tree stage in a separate build folder. At its global route, on
+placement parasitics at TT, every latch clock pin reads 15.9 ps of slew, and
+the latch paths into the tiles keep 516 ps. Its detailed route was still
+running when this record was written, and it has not been through the
+closing ECO and sign-off, so the row stands in signoff/pending.
 
 Every other figure of the top met its limit or goal:
 
@@ -278,7 +282,12 @@ Not run or not done
 -------------------
 
 * The release run of 1.1 (``make release`` from a clean checkout).
-* The closing ECO and sign-off of the top with the latches' own clock
-  buffers.
-* ``make handoff`` wrote the views of this build and ``make pin-order``
-  read them; the pin order is that of 1.0 (below, if it is recorded).
+* The detailed route, closing ECO and sign-off of the top with the latches'
+  own clock buffers.
+* ``make handoff`` wrote the views of this build (the top's before the
+  latch buffers), and ``make pin-order`` read them: every pin and position
+  is that of release 1.0.
+* The ``make handoff`` run found the closing ECO's final report older than
+  its inputs and ran it again. The DEF that it wrote equals the one written
+  from the database that sign-off read (the hand-off copy, whose SHA-256
+  sign-off recorded).
