@@ -90,6 +90,50 @@ proc read_all_parasitics {} {
 
 read_all_parasitics
 
+# PORT BUDGET REFERENCE
+# The plan counts the top's port budgets from the mean clock arrival at its
+# port registers. The SDC asks the sign-off's helper for the register nearest
+# the mean of all registers on the clock. In the top's sign-off, an OpenROAD
+# session, the tiles are blocks read by their views, so that mean is the top's
+# own registers'. Here each tile copy is a netlist, its registers outnumber the
+# top's, and the mean moved into the tiles: in the first 1.1 build the chosen
+# reference was a tile register about 80 ps ahead of the top's port registers,
+# against which hold at FF read 5.4 ps short at u_intake.bc_data[50]. So each
+# time the helper is sourced, its register list is wrapped to leave out every
+# register inside a tile copy, as the top's sign-off does. Only the choice of
+# reference changes; every path is still timed.
+namespace eval ::flat {
+  variable left_out 0
+  proc leave_out_tiles {} {
+    catch {rename ::clock_arrival::latencies_all {}}
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      set ::flat::left_out 0
+      dict for {clock pins} [latencies_all $skip] {
+        dict for {pin corners} $pins {
+          if {[lindex [split [sta::get_full_name $pin] /] 0] in $::tiles} {
+            incr ::flat::left_out
+            continue
+          }
+          dict set found $clock $pin $corners
+        }
+      }
+      return $found
+    }
+  }
+}
+rename source ::flat::source_file
+proc source {args} {
+  set result [uplevel 1 [list ::flat::source_file {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""} {
+    ::flat::leave_out_tiles
+    incr ::flat::wrapped
+  }
+  return $result
+}
+set ::flat::wrapped 0
+
 # CONSTRAINTS
 # The tree counts as built and the parasitics are read ahead of the SDC,
 # because its port budgets measure the mean clock arrival.
@@ -97,6 +141,14 @@ set ::clock_tree_built 1
 cd $root
 source $sdc
 cd $work
+rename source {}
+rename ::flat::source_file source
+if {!$::flat::wrapped} { error "the SDC sourced no port budget helper" }
+if {![array exists ::clock_arrival::chosen]} { error "the SDC chose no port budget reference" }
+foreach key [array names ::clock_arrival::chosen] {
+  if {[lindex [split [lindex [split $key ,] 1] /] 0] in $tiles} { error "port budget reference $key lies in a tile" }
+}
+puts "port budget references: registers inside the tile copies left out ($::flat::left_out clock pins in the last count)"
 
 # Clocks and checks
 foreach clock [all_clocks] {
