@@ -27,10 +27,12 @@ ECO_CAP_MARGIN := 10
 ECO_SPLIT_FANOUT := 24
 ECO_SPLIT_BUFFER := BUFx4f_ASAP7_75t_L
 
-# The top keeps 5 ps of hold against the difference between this extraction
-# and sign-off's. The tile meets hold at FF by 5.1 ps, so its ECO should
-# change nothing.
-ECO_HOLD_MARGIN_ddbp := 5
+# The top's hold repair keeps a margin against what routing the new buffers'
+# nets does to its estimate. With 5 ps, the top with the latches' own clock
+# buffers was repaired to +5.0 ps at FF on estimated nets and read -1.9 ps
+# once routed (scan_in[19] to u_axil.write_word[4], SI). The tile meets hold
+# at FF by 1.2 ps, so its ECO should change nothing.
+ECO_HOLD_MARGIN_ddbp := 12
 ECO_HOLD_MARGIN_ddbp_tile := 0
 
 # A variant of the stage starts from any routed database of its level. Each
@@ -72,10 +74,14 @@ $(call eco_dir,$(1),$(2))/fast.odb: $(call eco_dir,$(1),$(2))/slow.odb $(call ec
 	$$(call eco_session,$(1),$(2),fast,4_fast,$$<,$$@,$$(call eco_timing,fast,$(call eco_dir,$(1),$(2))/slow.spef,constraints/$(1)_func.sdc) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)))
 
-# The constraints come from the start variant's fill stage: a variant that
-# this stage finished has no 6_final.sdc.
-$(call eco_results,$(1),$(2))/6_1_fill.odb $(call eco_results,$(1),$(2))/6_1_fill.sdc &: $(call eco_dir,$(1),$(2))/fast.odb
-	$$(call eco_session,$(1),$(2),route,5_route,$$<,$(call eco_results,$(1),$(2))/6_1_fill.odb)
+# The route is saved with any violations left, and the next step routes
+# those again and fills. The constraints come from the start variant's fill
+# stage: a variant that this stage finished has no 6_final.sdc.
+$(call eco_dir,$(1),$(2))/route.odb: $(call eco_dir,$(1),$(2))/fast.odb
+	$$(call eco_session,$(1),$(2),route,5_route,$$<,$$@)
+
+$(call eco_results,$(1),$(2))/6_1_fill.odb $(call eco_results,$(1),$(2))/6_1_fill.sdc &: $(call eco_dir,$(1),$(2))/route.odb
+	$$(call eco_session,$(1),$(2),route_again,5_route_again,$$<,$(call eco_results,$(1),$(2))/6_1_fill.odb)
 	cp $(dir $(3))6_1_fill.sdc $(call eco_results,$(1),$(2))/6_1_fill.sdc
 
 $(call eco_dir,$(1),$(2))/6_1_fill.spef: $(call eco_results,$(1),$(2))/6_1_fill.odb

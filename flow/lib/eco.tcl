@@ -244,6 +244,144 @@ proc finish_edits {masters} {
     ($removed wires removed here, the others by the repair)"
 }
 
+# ROUTING AGAIN
+# The router can leave a violation that its repair passes do not clear. In the
+# first top with the latches' own clock buffers, a hold buffer on
+# view_tdata[43] drew its port net from the pin down the pin column, and the
+# router jogged it on M2 onto the last M3 track beside the outline's
+# obstruction, where the via's M2 end lies 13 nm from the obstruction, through
+# 64 passes. A keep-out on M2 over that spot alone only moved the jog 2.8 um
+# down the column. So each violation on a signal net is routed again: the net
+# loses its wires, keep-outs go on the violation's layer and the routing
+# layers above and below it, the incremental global route gives the net new
+# guides, and the router runs once more. Beside an obstruction the keep-out is
+# the strip of ECO_EDGE_STRIP um along the obstruction's edge, ECO_EDGE_REACH
+# um either way from the violation, so that the last track there takes no via;
+# elsewhere it is the violation's box grown by ECO_KEEP_OUT um. The keep-outs
+# are removed once routing is done and hold no shape of the layout. A
+# violation without a signal net is left as it is, and the stage fails on what
+# is left after the last round.
+set ::eco_route_rounds 2
+set ::eco_keep_outs {}
+
+proc setting_um {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+proc drc_violations {report} {
+  set found {}
+  set nets {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name ni $nets} { lappend nets $name }
+      }
+      set obstruction [regexp {obstruction:} $sources]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend found [list $nets $obstruction $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  close $channel
+  return $found
+}
+
+# The routing layers from one below to one above the layer
+proc neighbour_layers {layer} {
+  set tech [ord::get_db_tech]
+  set level [$layer getRoutingLevel]
+  set found {}
+  foreach candidate [$tech getLayers] {
+    if {[$candidate getType] eq "ROUTING" && abs([$candidate getRoutingLevel] - $level) <= 1 && [$candidate getRoutingLevel] > 0} {
+      lappend found $candidate
+    }
+  }
+  return $found
+}
+
+# {x1 y1 x2 y2} in database units: the strip along the edge of the
+# obstruction on the layer that the box (in database units) touches, or the
+# box grown, where no obstruction lies within the strip's width.
+proc keep_out_box {layer box} {
+  lassign $box x1 y1 x2 y2
+  set to_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set strip [expr {round([setting_um ECO_EDGE_STRIP 0.06] * $to_dbu)}]
+  set reach [expr {round([setting_um ECO_EDGE_REACH 5.0] * $to_dbu)}]
+  set grow [expr {round([setting_um ECO_KEEP_OUT 0.2] * $to_dbu)}]
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set bbox [$obstruction getBBox]
+    if {[$bbox getTechLayer] ne $layer} continue
+    lassign [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] ox1 oy1 ox2 oy2
+    if {$y2 >= $oy1 && $y1 <= $oy2} {
+      if {$x2 <= $ox1 && $ox1 - $x2 <= $strip} {
+        return [list [expr {$ox1 - $strip}] [expr {$y1 - $reach}] $ox1 [expr {$y2 + $reach}]]
+      }
+      if {$x1 >= $ox2 && $x1 - $ox2 <= $strip} {
+        return [list $ox2 [expr {$y1 - $reach}] [expr {$ox2 + $strip}] [expr {$y2 + $reach}]]
+      }
+    }
+    if {$x2 >= $ox1 && $x1 <= $ox2} {
+      if {$y2 <= $oy1 && $oy1 - $y2 <= $strip} {
+        return [list [expr {$x1 - $reach}] [expr {$oy1 - $strip}] [expr {$x2 + $reach}] $oy1]
+      }
+      if {$y1 >= $oy2 && $y1 - $oy2 <= $strip} {
+        return [list [expr {$x1 - $reach}] $oy2 [expr {$x2 + $reach}] [expr {$oy2 + $strip}]]
+      }
+    }
+  }
+  return [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+}
+
+proc route_again {report round} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set to_dbu [$tech getDbUnitsPerMicron]
+  set nets {}
+  set boxes {}
+  global_route -start_incremental
+  foreach violation [drc_violations $report] {
+    lassign $violation names obstruction layer_name x1 y1 x2 y2
+    set signal {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        lappend signal $net
+      }
+    }
+    if {![llength $signal]} {
+      utl::warn FLW 979 "route round $round: a violation on $layer_name at ($x1, $y1) has no signal net to route again"
+      continue
+    }
+    set layer [$tech findLayer $layer_name]
+    set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $to_dbu)} }]
+    set keep_out [keep_out_box $layer $box]
+    foreach keep_layer [neighbour_layers $layer] {
+      lappend ::eco_keep_outs [odb::dbObstruction_create $block $keep_layer {*}$keep_out]
+      lappend boxes "[$keep_layer getName] [lmap value $keep_out { format %.3f [expr {double($value) / $to_dbu}] }]"
+    }
+    foreach net $signal {
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 977 "route round [expr {$round + 1}]: [dict size $nets] nets routed again\
+    ([join [dict keys $nets] {, }]) with keep-outs: [join $boxes {; }]"
+  return [expr {[dict size $nets] > 0}]
+}
+
+proc finish_route {} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(ECO_OUTPUT)
+}
+
 switch -- $step {
   extract {
     # PARASITICS
@@ -290,7 +428,8 @@ switch -- $step {
   route {
     # ROUTING
     # The router keeps every net that still has its wires and routes the rest
-    # along their guides. A net with neither would be left open.
+    # along their guides. A net with neither would be left open. The result
+    # is saved with its violations, which the next step routes again.
     read_db $::env(ECO_INPUT)
     set block [ord::get_db_block]
     set wires {}
@@ -330,14 +469,37 @@ switch -- $step {
     }
     utl::info FLW 985 "$unrouted nets routed, [dict size $wires] kept their wires and $changed of those\
       were changed by the router, $violations violations"
-    if {$violations > 0 || ![design_is_routed]} {
-      utl::error FLW 986 "$violations routing violations left, or nets unrouted ($::env(ECO_DIR)/route_drc.rpt)"
+    if {!$violations && [design_is_routed]} {
+      file delete $::env(ECO_DIR)/route_drc.rpt
     }
-
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
     write_db $::env(ECO_OUTPUT)
+  }
+
+  route_again {
+    # ROUTING AGAIN, then fill
+    read_db $::env(ECO_INPUT)
+    set report $::env(ECO_DIR)/route_drc.rpt
+    set violations [expr {[file exists $report] ? [llength [drc_violations $report]] : 0}]
+    set arguments [list -verbose 1]
+    if {[info exists ::env(ECO_ROUTE_END_ITERATION)]} {
+      lappend arguments -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+    }
+    for {set round 1} {$violations > 0 && $round <= $::eco_route_rounds} {incr round} {
+      file copy -force $report $::env(ECO_DIR)/route_drc_$round.rpt
+      if {![route_again $report $round]} {
+        break
+      }
+      detailed_route -output_drc $report {*}$arguments
+      set violations [detailed_route_num_drvs]
+      utl::info FLW 978 "route round [expr {$round + 1}]: $violations violations"
+    }
+    foreach obstruction $::eco_keep_outs {
+      odb::dbObstruction_destroy $obstruction
+    }
+    if {$violations > 0 || ![design_is_routed]} {
+      utl::error FLW 986 "$violations routing violations left, or nets unrouted ($report)"
+    }
+    finish_route
   }
 
   check {
