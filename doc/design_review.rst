@@ -173,8 +173,10 @@ a gated SRAM clock from the kit's ICG and SRAM Liberty at SS and FF. They
 found no fault in the function: a gate withholds only edges at which its port
 is idle, and no access waits for a clock. The covering runs were made on
 the first build of release 1.1 (runs/release-1.1-build.rst). All of them
-passed except flat timing (P3), which misses hold at FF by 5.4 ps on a port
-register and is open.
+passed except flat timing (P3), which missed hold at FF by 5.4 ps on a port
+register while it counted the port budgets from a register inside a tile.
+Counted from the top's own registers, as the plan and the top's sign-off
+count them, it passes on the same build with hold at +4.3 ps.
 
 .. list-table::
    :header-rows: 1

@@ -241,6 +241,74 @@ Every other figure of the top met its limit or goal:
 The top has 1,731 more cells than in 1.0, most of them buffers that design
 repair added for the 304 ps slew limit and the raised wire capacitance.
 
+The top, third pass
+-------------------
+
+The top with the latches' own clock buffers (commit 13bcff8), rebuilt from
+its clock tree stage in a separate build folder on the first build's tile
+views and placement, routed with no violation. On that flow result, before
+the closing ECO, ``signoff run signoff/ddbp.toml -D variant=base --only
+clocks,slack,electrical`` passed ``clocks`` on all 16 items:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 254 s
+   slew/func/TT: 24.232 ps (at most 60), u_drain.buffer[5][1]$_DFFE_PP_/CLK; 0 of 1896 pins over
+   port_skew/func/SS/clk: 0.028257 ns (at most 0.05555), u_intake.bc_data[17]$_DFFE_PP_/CLK; 0 of 229 port registers over
+
+so no latch clock pin is among the worst any more (78.9 ps before). Slack
+and electrical failed there, as on every top before its closing ECO: hold
+-41.1 ps at SS (``scan_in[19]`` to ``u_axil.write_word[4]``, 2 endpoints)
+and 10 pins over the 304 ps slew limit at SS (worst 401.1 ps at
+``place6798/A``). The closing ECO repaired both in its estimate:
+
+.. code-block:: text
+
+   [INFO FLW-0981] ddbp after design repair, changed nets estimated at slow: setup 0.0 ps, hold -41.1 ps, slew 32.5 ps and capacitance 13.78 fF from their limits
+   [INFO FLW-0981] ddbp after hold repair, changed nets estimated at fast: setup 110.4 ps, hold 5.0 ps, slew 90.5 ps and capacitance 12.95 fF from their limits
+   [INFO FLW-0985] 203 nets routed, 15042 kept their wires and 27 of those were changed by the router, 1 violations
+   [ERROR FLW-0986] 1 routing violations left, or nets unrouted
+
+The one violation that the router kept through its 64 passes is an M2
+spacing of 13 nm between the port net ``view_tdata[43]`` and the outline's
+obstruction beside the pin column. Hold repair had put a buffer on that net
+15 um south of the pin, and the router took the net down the pin column on
+M3 and jogged it by M2 onto the last M3 track beside the obstruction, where
+the via's M2 end lies too near it. The ECO's route step is now split: the
+route is saved with its violations (``eco/route.odb``), and a second step
+routes each net with a violation again beside keep-outs (flow/lib/eco.tcl,
+ROUTING AGAIN). Trials on that saved route, each a full detailed route of
+the top on four threads:
+
+* A keep-out on M2 over the violation's box grown by 0.2 um: the router
+  made the same jog there and a second one 2.8 um further down, 2
+  violations after 64 passes.
+* Keep-outs on M1 to M3 along the obstruction's edge, 0.06 um wide and 5 um
+  either side of the violation (the committed default): 55 violations after
+  the router's first pass, most of them other pin column nets against the
+  keep-outs, then 0 after about 20 passes (41 min 47 s). The keep-outs were
+  removed and the route saved.
+* The ECO's buffer moved beside the pin, so that the port net leaves the pin
+  westward (a scratch session, not in the flow): 7 violations after the
+  router's first pass; stopped once the keep-outs had cleared.
+
+The routed ECO was then timed on its own extraction, and hold at FF missed:
+
+.. code-block:: text
+
+   [INFO FLW-0978] route round 2: 0 violations
+   [INFO FLW-0981] ddbp func at slow: setup 0.0 ps, hold 9.2 ps, slew 44.9 ps and capacitance 13.78 fF from their limits
+   [INFO FLW-0981] ddbp func at fast: setup 111.8 ps, hold -1.9 ps, slew 66.5 ps and capacitance 12.95 fF from their limits
+   [ERROR FLW-0987] ddbp misses timing in func at fast
+
+The miss, from ``scan_in[19]`` to ``u_axil.write_word[4]`` (SI, on
+``lite_clk``), lies on the two hold buffers that the ECO added there: its
+repair had left +5.0 ps on estimated nets, 5 ps above its target, and
+routing the new nets took 6.9 ps off. The top's hold margin in the ECO is
+now 12 ps (flow/eco.mk), and the ECO was started again from its hold repair
+on the same design repair: 192 cells new or resized, hold +12.0 ps on
+estimated nets. Its route was running when this record was written.
+
 Own checks
 ----------
 
@@ -276,14 +344,38 @@ On the final databases, as ``make signoff`` runs them:
   specification does, and passes hold there at +4.3 ps. The top's clock
   balance also ended 20.9 ps short of its target after six rounds
   (FLW-0967), which release 1.0 did not; whether that adds to this miss was
-  not analysed. The miss stands in signoff/pending, unresolved.
+  not analysed.
+
+  The plan counts the top's port budgets from the mean clock arrival at the
+  port registers, and the top's sign-off, which reads the tiles as blocks,
+  measures that mean over the top's own registers. The flat script now
+  leaves the registers inside the tile copies out of the mean that the SDC's
+  helper measures (commit 437fb08); every path is timed as before. Run again
+  on this build's sign-off netlists and parasitics, it picks the top's
+  sign-off's references at both corners and passes:
+
+  .. code-block:: text
+
+     port budgets of clk count from u_sequencer.seq_b128[2]$_DFFE_PP_/CLK       (SS; the top's sign-off: the same)
+     port budgets of clk count from u_status.dropped[1]$_SDFFE_PP0P_/CLK       (FF; the top's sign-off: the same)
+     flat func slow: setup 0.0 ps at scan_lockup_30/D, hold 11.2 ps at u_axil.write_bits[2]$_DFFE_PP_/SI, unannotated 0 top 0 tile: PASS (235 s)
+     flat func fast: setup 97.2 ps at scan_lockup_30/D, hold 4.3 ps at u_drain.buffer[4][64]$_DFFE_PP_/D, unannotated 0 top 0 tile: PASS (234 s)
+     flat shift slow: setup 4272.6 ps at scan_lockup_30/D, hold 11.2 ps at u_axil.write_bits[2]$_DFFE_PP_/SI, unannotated 0 top 0 tile: PASS (231 s)
+     flat shift fast: setup 4541.7 ps at scan_lockup_30/D, hold 4.3 ps at u_drain.buffer[4][64]$_DFFE_PP_/D, unannotated 0 top 0 tile: PASS (233 s)
+
+  The worst hold at FF is now the top's sign-off's figure (+4.3 ps at the
+  same register), so the tiles' paths read no worse flat than that. With a
+  hold budget of -60 ps on the view inputs (a changed copy of the port
+  constraints), the func session at FF fails at -54.2 ps at
+  ``u_intake.bc_data[50]``, so the port path of the first miss reads +5.8
+  ps against the top's registers.
 
 Not run or not done
 -------------------
 
 * The release run of 1.1 (``make release`` from a clean checkout).
-* The detailed route, closing ECO and sign-off of the top with the latches'
-  own clock buffers.
+* The closing ECO and sign-off of the top with the latches' own clock
+  buffers (The top, third pass).
 * ``make handoff`` wrote the views of this build (the top's before the
   latch buffers), and ``make pin-order`` read them: every pin and position
   is that of release 1.0.

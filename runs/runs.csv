@@ -29,3 +29,6 @@ release-top-kit,3240e16,ddbp,kit 6_final,39.6,,5.3,,0,12922,1835.6,release-1.0.r
 tile-1.1-build,8528cba,ddbp_tile,6_final,42.0,0,1.2,0,0,24645,3348.7,release-1.1-build.rst
 top-1.1-first,d0ebc00,ddbp,6_final,-37.4,,-23.3,0,0,,,release-1.1-build.rst
 top-1.1-eco,ad70728,ddbp,eco 6_final,0.0,,4.3,0,0,14615,2071.6,release-1.1-build.rst
+release-1.1-run1-tile,437fb08,ddbp_tile,6_final,42.0,0,1.2,0,0,24645,3348.7,release-1.1.rst
+top-1.1-third,13bcff8,ddbp,6_final,0.0,,-41.1,0,0,,,release-1.1-build.rst
+top-1.1-third-eco,3d36704,ddbp,eco 6_1_fill (hold margin 5),0.0,,-1.9,0,0,,,release-1.1-build.rst
