@@ -307,7 +307,11 @@ repair had left +5.0 ps on estimated nets, 5 ps above its target, and
 routing the new nets took 6.9 ps off. The top's hold margin in the ECO is
 now 12 ps (flow/eco.mk), and the ECO was started again from its hold repair
 on the same design repair: 192 cells new or resized, hold +12.0 ps on
-estimated nets. Its route was running when this record was written.
+estimated nets. Its first route left the same one violation on
+``view_tdata[43]`` (528 nets routed), and its second routing step, with the
+same keep-outs as the trial that cleared it, was running when this record
+was written. Its timing on its own extraction, and the top's sign-off, are
+still to come.
 
 Own checks
 ----------
