@@ -309,9 +309,53 @@ now 12 ps (flow/eco.mk), and the ECO was started again from its hold repair
 on the same design repair: 192 cells new or resized, hold +12.0 ps on
 estimated nets. Its first route left the same one violation on
 ``view_tdata[43]`` (528 nets routed), and its second routing step, with the
-same keep-outs as the trial that cleared it, was running when this record
-was written. Its timing on its own extraction, and the top's sign-off, are
-still to come.
+same keep-outs as the trial that cleared it, routed the net again and
+reached 0 violations (16:44 to about 17:28, four threads). Timed on its own
+extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0977] route round 2: 1 nets routed again (view_tdata[43]) with keep-outs: M1 263.352 124.051 263.412 134.069; M2 263.352 124.051 263.412 134.069; M3 263.352 124.051 263.412 134.069
+   [INFO FLW-0978] route round 2: 0 violations
+   [INFO FLW-0981] ddbp func at slow: setup 0.0 ps, hold 20.8 ps, slew 43.0 ps and capacitance 13.78 fF from their limits
+   [INFO FLW-0981] ddbp func at fast: setup 111.8 ps, hold 9.2 ps, slew 53.3 ps and capacitance 12.95 fF from their limits
+
+``signoff run signoff/ddbp.toml -j 3`` on that closed top (this build
+folder, 17:46 to 19:51) passed 29 checks and failed two, ``levels`` and
+``record``, both because this folder holds no sign-off run of the tile: the
+tile had been signed off in the first build's folder, on the same GDS. So
+``levels`` found no run of the tile, and ``power`` counted no tile power:
+5.68 mW for the top's own cells against 393.03 mW recorded with the eight
+tiles (the first build's top had 5.66 mW of its own). Every other figure
+lay within the record's tolerance:
+
+.. code-block:: text
+
+   slack       hold +20.8 ps at SS, +14.3 ps at TT, +9.2 ps at FF; setup 0.0 ps at SS (latch), +111.8 ps at FF
+   electrical  slew/func/SS: 0 pins over; worst place6784/A 0.261 ns (at most 0.304)
+               capacitance/func/SS: 0 pins over; worst _13203_/Y 9.258 fF (at most 23.04)
+   clocks      slew/func/TT: 24.229 ps (at most 60), u_drain.buffer[5][1]$_DFFE_PP_/CLK; 0 of 1896 pins over
+               port_skew/func/SS/clk: 0.027712 ns (at most 0.05555); 0 of 229 port registers over
+   ir          drop/VDD 0.692 % (at most 1.4); drop/VSS 0.97271 % (at most 1.4)
+   routing     0 router violations; drc 0 violations on 265 of 1325 windows
+   figures     cell_area_um2=2084.6 wire_length_um=3.3564e+05 hold_slack_ns=0.009224 setup_slack_ns=0
+               timed_endpoints=10898 placed_cells=14817
+   FAIL  levels       fail ddbp_tile: no run of its own has judged this GDS
+   FAIL  record       fail power_mw: 5.6847, recorded as 393.03 (within 7.86)
+
+``make check-flat-timing`` on that run's netlist and parasitics, with the
+first build's tile sign-off netlist and parasitics (the same tile GDS),
+passed in both modes:
+
+.. code-block:: text
+
+   flat func slow: setup 0.0 ps at scan_lockup_28/D, hold 20.8 ps at u_drain.word[1]$_SDFFE_PP0P_/SI, unannotated 0 top 0 tile: PASS (252 s)
+   flat func fast: setup 111.8 ps at scan_lockup_22/D, hold 4.8 ps at g_tile[6].u_tile/gen_lane[1].u_lane.next_start[3]$_DFFE_PP_/SI, unannotated 0 top 0 tile: PASS (267 s)
+   flat shift slow: setup 4299.5 ps at scan_lockup_28/D, hold 20.8 ps at u_drain.word[1]$_SDFFE_PP0P_/SI, unannotated 0 top 0 tile: PASS (259 s)
+   flat shift fast: setup 4556.3 ps at scan_lockup_22/D, hold 4.8 ps at g_tile[6].u_tile/gen_lane[1].u_lane.next_start[3]$_DFFE_PP_/SI, unannotated 0 top 0 tile: PASS (258 s)
+
+The release run builds this same top from the same commit and judges it
+with the tile's run in its own folder (runs/release-1.1.rst, run 2).
 
 Own checks
 ----------
@@ -378,8 +422,9 @@ Not run or not done
 -------------------
 
 * The release run of 1.1 (``make release`` from a clean checkout).
-* The closing ECO and sign-off of the top with the latches' own clock
-  buffers (The top, third pass).
+* The top with the latches' own clock buffers was signed off in its own
+  folder without the tile's run (The top, third pass), so there ``levels``
+  and ``record`` failed; its release sign-off is in runs/release-1.1.rst.
 * ``make handoff`` wrote the views of this build (the top's before the
   latch buffers), and ``make pin-order`` read them: every pin and position
   is that of release 1.0.
