@@ -31,8 +31,8 @@ Ports, registers and their timing at the ports are given in the interface
 note, and the arithmetic and behaviour in the specification. These notes
 give what the chip must provide around the block. Release 1.1 is built and
 signed off on the updated kit, and keeps the pins, their order, the outline
-and the power grid of release 1.0. Figures of runs are from the sign-off
-build of release 1.1 (runs/release-1.1-build.rst) unless a figure names
+and the power grid of release 1.0. Figures of runs are from the release
+run of release 1.1 (runs/release-1.1.rst, run 2) unless a figure names
 another run.
 
 Clocks
@@ -80,10 +80,11 @@ holds it open, and the lite registers run on ``clk`` at 100 MHz whatever
 
 Every port budget below counts from the mean clock arrival at the block's
 port registers, so the chip must time its side of each path against that
-arrival and not against the ``clk`` pin. In run top-route-1 the clock
-latency was 472 ps with 117 ps of skew, and the lite registers were clocked
-45 ps after the core registers. These figures are to be read again from the
-closing run.
+arrival and not against the ``clk`` pin. In the release run of 1.1 at SS
+the mean clock arrival was 522 ps at the 229 core port registers and 550 ps
+at the 66 lite port registers, and no port register lay more than 27.7 ps
+from its clock's mean (the limit is 55.6 ps); at FF the means were 331 and
+336 ps (signoff ``clocks``, port_skew).
 
 Resets
 ------
@@ -228,7 +229,7 @@ tile.
 These currents are those of release 1.0, whose SRAM ports were clocked
 every cycle, and the chip's grid should be sized for them. From release 1.1
 an SRAM port is clocked only when it reads or writes, and the workload at TT
-draws 393.0 mW (48.4 mW a tile) in sign-off. That figure is an estimate
+draws 393.05 mW (48.4 mW a tile) in sign-off. That figure is an estimate
 on the SRAM's placeholder Liberty, which charges every clock edge whether or
 not the port is enabled, and a steep row clocks both ports of one bank
 every cycle for about 290 ns. One SRAM can therefore still draw 11 mW
@@ -247,15 +248,15 @@ every cycle for about 290 ns. One SRAM can therefore still draw 11 mW
      - 0.329
    * - top
      - 1.4
-     - 0.716
-     - 0.978
+     - 0.692
+     - 0.973
    * - both levels (``make check-ir-sum``)
      - 2.0
-     - 1.035
-     - 1.307
+     - 1.012
+     - 1.304
 
-The figures are those of the 1.1 build (runs/release-1.1-build.rst), on the
-grid of release 1.0. The sign-off IR runs load each SRAM with the assumed 6
+The figures are those of the release run of 1.1 (runs/release-1.1.rst, run
+2), on the grid of release 1.0. The sign-off IR runs load each SRAM with the assumed 6
 mW, so the lower workload power of 1.1 moves them only through the logic.
 
 Scan

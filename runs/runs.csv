@@ -32,3 +32,6 @@ top-1.1-eco,ad70728,ddbp,eco 6_final,0.0,,4.3,0,0,14615,2071.6,release-1.1-build
 release-1.1-run1-tile,437fb08,ddbp_tile,6_final,42.0,0,1.2,0,0,24645,3348.7,release-1.1.rst
 top-1.1-third,13bcff8,ddbp,6_final,0.0,,-41.1,0,0,,,release-1.1-build.rst
 top-1.1-third-eco,3d36704,ddbp,eco 6_1_fill (hold margin 5),0.0,,-1.9,0,0,,,release-1.1-build.rst
+top-1.1-third-eco12,3d36704,ddbp,eco 6_final (hold margin 12),0.0,,9.2,0,0,14817,2084.6,release-1.1-build.rst
+release-1.1-run2-tile,9cca2c0,ddbp_tile,6_final,42.0,0,1.2,0,0,24645,3348.7,release-1.1.rst
+release-1.1-run2-top,9cca2c0,ddbp,eco 6_final,0.0,,9.2,0,0,14817,2084.6,release-1.1.rst
