@@ -154,3 +154,21 @@ The own checks:
    FOUR STATE PASS
 
 Release 1.1 is made by this run.
+
+After the run, in the same clone and build folder:
+
+* ``make handoff`` (22:07:48 to 22:10:47) wrote both levels' views to
+  ``build/handoff``: database, GDS, LEF, netlist, Liberty and SPEF for each
+  corner, and the func and shift SDCs. It ran no flow stage again; the top's
+  hand-off database is the sign-off's (SHA-1 ab788bf).
+* ``make pin-order`` read the hand-off LEFs: ``PASS 310 pins on their
+  planned edges``, and doc/pin_order.rst came out unchanged.
+* ``make doc-images``: the routed top's picture is new (the rebuilt clock
+  tree and the ECO); the other three came out pixel-equal.
+* ``signoff run signoff/ddbp.toml --only design,bench,size,placement,
+  routing,power,slack,constrained,exceptions,levels --record`` wrote the
+  top's figures of this build to runs/signoff.csv, in place of the first
+  build's: cell area 2084.59 um2 (was 2071.58), hold slack 9.224 ps (was
+  4.287), power 393.052 mW (was 393.028) and wire length 335,640 um (was
+  335,680). The tile's rows were not written again; its figures equal the
+  recorded ones.

@@ -1,17 +1,17 @@
 name,figure,value
 ddbp,bench_view_cycles,1042
-ddbp,cell_area_um2,2071.58
+ddbp,cell_area_um2,2084.59
 ddbp,core_area_um2,126620
 ddbp,die_area_um2,127449
 ddbp,excepted_endpoints,0
 ddbp,exceptions,4
-ddbp,hold_slack_ns,0.004287
+ddbp,hold_slack_ns,0.009224
 ddbp,period_ns,1.111
-ddbp,power_mw,393.028
+ddbp,power_mw,393.052
 ddbp,setup_slack_ns,0
 ddbp,synth_cells,10557
 ddbp,timed_endpoints,10898
-ddbp,wire_length_um,335680
+ddbp,wire_length_um,335640
 ddbp_tile,bench_view_cycles,1042
 ddbp_tile,cell_area_um2,3348.73
 ddbp_tile,core_area_um2,8088.98
