@@ -176,7 +176,10 @@ the first build of release 1.1 (runs/release-1.1-build.rst). All of them
 passed except flat timing (P3), which missed hold at FF by 5.4 ps on a port
 register while it counted the port budgets from a register inside a tile.
 Counted from the top's own registers, as the plan and the top's sign-off
-count them, it passes on the same build with hold at +4.3 ps.
+count them, it passes on the same build with hold at +4.3 ps. The release
+run of 1.1 (runs/release-1.1.rst, run 2) made every covering run again on
+its own build, whose top has the latches' own clock buffers, and all of them
+passed there, flat timing with hold at +4.8 ps at FF.
 
 .. list-table::
    :header-rows: 1

@@ -421,7 +421,7 @@ On the final databases, as ``make signoff`` runs them:
 Not run or not done
 -------------------
 
-* The release run of 1.1 (``make release`` from a clean checkout).
+* The release run of 1.1 is recorded in runs/release-1.1.rst (run 2).
 * The top with the latches' own clock buffers was signed off in its own
   folder without the tile's run (The top, third pass), so there ``levels``
   and ``record`` failed; its release sign-off is in runs/release-1.1.rst.
