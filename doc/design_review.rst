@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed twice by reading alone, against the requirements and
-the kit's LEF and Liberty, and its change for release 1.1 (a clock gate on
-every SRAM port) was reviewed in the same way before its RTL was written. Each finding below has a failing case that was
-worked through by hand, the fix now in the specification, and the test or run
-that covers it. Every bench run named below passes on the RTL in the
+the kit's LEF and Liberty, and its changes for release 1.1 (a clock gate on
+every SRAM port) and release 1.2 (spare cells and a revision field) were
+reviewed in the same way before their RTL was written. Each finding below
+has a failing case that was worked through by hand, the fix now in the
+specification, and the test or run that covers it. Every bench run named below passes on the RTL in the
 sign-off bench check, and the last column says where a run is still to come.
 
 First review
@@ -253,10 +254,14 @@ passed there, flat timing with hold at +4.8 ps at FF.
        0.7k to 2k hold cells in a tile
      - medium
      - each gate is clocked from the input net of the leaf buffer nearest
-       its pin and takes that buffer's place, so that its SRAM clock arrives
-       with the registers of the leaf
-     - skew from the lane registers to each SRAM clock pin at SS and FF in
-       the run record, and hold at FF in the tile's sign-off
+       its pin and takes that buffer's place. Measured on the first build of
+       1.1, the gated SRAM clock pins arrive 22 to 39 ps later at FF than
+       the buffered pins of 1.0 (early latency 169 to 197 ps against 147 to
+       158 ps), because an ICGx3 is slower than the leaf buffer that it
+       replaces, and hold repair covers the difference
+     - ``make sram-skew`` at SS and FF (runs/release-1.1-build.rst, SRAM
+       clock skew: worst hold into an SRAM +10.3 ps at FF against +9.4 ps in
+       1.0), and hold at FF in the tile's sign-off
    * - P8
      - Repair stops at the kit's 320 ps, so a top net that closed at 318.4
        ps in 1.0 lands 14 to 16 ps above the 304 ps goal again on the
@@ -291,6 +296,96 @@ passed there, flat timing with hold at +4.8 ps at FF.
      - the specification describes the port gates, their enables, their
        test enable and the read data held between enabled edges
      - this specification
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2 adds a pool of spare cells at both levels and makes
+the low byte of ``ID`` a revision that a metal change can alter. It was
+reviewed by reading alone, against the requirements, the plan, the flow
+scripts and figures of release 1.1, the sign-off command's notes and the
+kit's Liberty. The reviewers recomputed the budgets and found them sound.
+About 246 spare cells a tile (about 29 um2, 0.9% of its cell area) leave the
+starting utilization, read on the synthesised database, at 54.6%, and the
+channels are unchanged. About 31 clocked spare flops a tile cost tens of uW
+against 3.6 mW of headroom to 52 mW, and the tile chains grow to about 833
+flops. About 19 top clusters of about 3 flops hold a 20-flop fix within
+100 um of a unit's worst corner (8 to 12 clusters). The rows below were
+written before the RTL and flow of the change, and the last column names the
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - OpenDB refuses to connect (ODB-0369) or disconnect (ODB-0370) a pin
+       of a dont_touch instance. Both levels' chain scripts connect SI on
+       every SDFH, the tree builder reconnects each flop's CLK to a leaf
+       buffer, and the top's far-sink move disconnects sinks, so a spare
+       flop marked dont_touch at creation stops the build at stitching and
+       again in the tree
+     - high
+     - every spare is wired completely (supplies, ties, chain, clock) before
+       it is marked. Spare flops stay free of dont_touch and the inventory
+       check guards them, and a later metal change clears dont_touch on the
+       spares that it uses
+     - both levels built to GDS with the pool, and ``make check-spares`` on
+       the final databases (to come)
+   * - S2
+     - With one tie cell of a revision bit's pair left with an open output,
+       synthesis's ``opt_clean -purge`` and the floorplan's dead-logic
+       removal delete it, and the floorplan's tie repair replaces each used
+       tie with a new cell at its load. For 0x01 the TIELO of bit 0 and the
+       TIEHI of bits 1 to 7 are gone, so no metal change can make 0x02, and
+       an inventory of the ``spare_*`` clusters alone would not see it
+     - medium
+     - the eight bits stay nets into the read path through synthesis, and
+       both tie cells of every bit are present after those steps, fixed
+       beside the read path and named ``spare_revision_*``. The own check
+       fails on a bit that lacks either
+     - ``make check-spares`` on the synthesised and the final top, and
+       ``make check-spares-broken`` with one tie cell removed (to come)
+   * - S3
+     - A spare flop created as SDFH with every input tied keeps SE low, so in
+       shift it loads D = 0 at every edge and every bit downstream of it
+       reads a constant, and both levels' scan shift simulations fail on
+       every chain that holds a spare. Wiring CLK, SE and SI as the chain
+       needs would instead fail a check of "every input tied"
+     - medium
+     - a spare flop's CLK is on the ungated clock, SE on ``scan_en``, SI
+       and its output in a chain, and only D is tied. The inventory check
+       exempts exactly those pins
+     - the scan shift simulation of both levels on the final netlists, with
+       the spare flops in the chains (to come)
+   * - S4
+     - At SS, 100 um of signal wire is about 19 fF, and at 20 fF the
+       Liberty gives rise transitions of 286 to 336 ps for INVx1, NAND2x1
+       and AOI22x1 in RVT. The top holds every pin to 304 ps, so a fix that
+       leaves its unit for a cluster 100 um away fails ``electrical``, and a
+       metal-only change cannot add a buffer. AOI21, OAI21, AOI22 and OAI22
+       exist only at x1
+     - medium
+     - each cluster holds strong drivers (BUFx4 and INVx4 in LVT) for long
+       hops, and the specification states that an x1 cell drives only about
+       60 um within 304 ps at SS
+     - the inventory lists each cluster's drivers (to come). The first
+       metal change's sign-off shows the slew on its hops
+   * - S5
+     - The mix named XOR2 and XNOR2 at x1, which the kit update bans, and
+       BUFx1, AND2x1, OR2x1 and x2 AOI and OAI cells, which the kit does not
+       have, so 8 of 24 function and drive pairs were unusable
+     - low
+     - the mix is named cell by cell from the kit: INVx1, INVx2, BUFx2,
+       NAND2x1, NAND2x2, NOR2x1, NOR2x2, AND2x2, OR2x2, AOI21x1, OAI21x1,
+       AOI22x1, OAI22x1, XOR2x2 and XNOR2x2, with BUFx4 and INVx4 in LVT as
+       drivers and SDFH flops
+     - ``make check-banned`` on both final databases (to come)
 
 Findings of this work
 ---------------------
