@@ -14,6 +14,7 @@
     "rtl/ddbp_lane.sv",
     "rtl/ddbp_tile.sv",
     "rtl/ddbp_clock_reset.sv",
+    "rtl/ddbp_revision.sv",
     "rtl/ddbp_axil.sv",
     "rtl/ddbp_status.sv",
     "rtl/ddbp_intake.sv",

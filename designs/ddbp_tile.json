@@ -31,6 +31,7 @@
     "top": "ddbp_tb",
     "files": [
       "rtl/ddbp_clock_reset.sv",
+      "rtl/ddbp_revision.sv",
       "rtl/ddbp_axil.sv",
       "rtl/ddbp_status.sv",
       "rtl/ddbp_intake.sv",

@@ -44,7 +44,7 @@ module ddbp_axil (
   localparam logic [9:0] WORD_PATCHES   = 10'd7;
   localparam logic [9:0] WORD_LAST_VIEW = 10'd8;
 
-  localparam logic [31:0] BLOCK_ID = 32'h0DDB0001;
+  localparam logic [23:0] BLOCK_ID = 24'h0DDB00;
   localparam logic [31:0] BLOCK_CONFIG = {16'd0, 8'(ddbp_pkg::ROWS), 4'(ddbp_pkg::LANES), 4'(ddbp_pkg::TILES)};
 
   logic       port_ready;       // both reset stages released
@@ -65,6 +65,7 @@ module ddbp_axil (
   logic       read_address_accept;
   logic       read_response_next;
   logic [31:0] read_value;
+  logic [7:0]  revision;         // ID bits 7:0, from tie cells
 
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
@@ -121,6 +122,11 @@ module ddbp_axil (
   assign error_clear = (write_fire && write_word == WORD_ERROR && write_low_byte) ? write_bits : 4'd0;
   assign counter_clear = write_fire && write_word == WORD_CTRL && write_low_byte && write_bits[1];
 
+  // REVISION
+  ddbp_revision u_revision (
+    .revision (revision)
+  );
+
   // READ CHANNEL
   assign read_address_accept = s_axil_arvalid && s_axil_arready;
   assign read_response_next = (read_address_full && lite_reset_n) || (s_axil_rvalid && !s_axil_rready);
@@ -149,7 +155,7 @@ module ddbp_axil (
 
   always_comb begin
     case (read_word)
-      WORD_ID:        read_value = BLOCK_ID;
+      WORD_ID:        read_value = {BLOCK_ID, revision};
       WORD_CONFIG:    read_value = BLOCK_CONFIG;
       WORD_CTRL:      read_value = {31'd0, enable};
       WORD_STATUS:    read_value = {28'd0, status};

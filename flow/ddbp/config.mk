@@ -14,6 +14,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
 	ddbp_pkg.sv \
 	ddbp_clock_gate.sv \
 	ddbp_clock_reset.sv \
+	ddbp_revision.sv \
 	ddbp_axil.sv \
 	ddbp_status.sv \
 	ddbp_intake.sv \
