@@ -50,6 +50,7 @@ export SYNTH_ARGS = -noabc
 # The L follows the tile's LEF size, so both polygons are computed from it.
 export DIE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl die $(TILE_LEF))
 export CORE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl core $(TILE_LEF))
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/revision.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
