@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 
+# The spare flops join the chains below.
+source [file join [file dirname [info script]] spares.tcl]
+
 namespace eval ddbp {
   # The next element of a chain after the net: {inst pin} of the one scan
   # load on it, or of the buffer that the net alone feeds

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 
 # Worst setup path at the slow corner among those that the arguments select,
 # as {slack flight startpoint endpoint}. The flight runs from the launching
@@ -96,3 +97,6 @@ tee -file $::env(REPORTS_DIR)/3_place_timing.rpt ddbp::report_placed
 # Buffers from repair and the port buffers join the supply nets here, not at
 # the next stage.
 global_connect
+
+# SPARE PLACES
+ddbp::fix_spares

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 
+# The spare flops join the chains below.
+source [file join [file dirname [info script]] spares.tcl]
+
 namespace eval ddbp {
   # Removes the cells that drove a net which has lost its loads, back to the
   # first net that still has other loads.

@@ -64,7 +64,7 @@ namespace eval ddbp {
   # Cell counts of the block, by the kinds that size a tile
   proc report_cell_counts {} {
     set block [ord::get_db_block]
-    set counts [dict create cells 0 physical 0 flops 0 clock 0 hold 0 slvt 0 macros 0]
+    set counts [dict create cells 0 physical 0 flops 0 clock 0 hold 0 slvt 0 macros 0 spares 0]
     set logic_area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -88,6 +88,9 @@ namespace eval ddbp {
       if {[string match hold* [$inst getName]]} {
         dict incr counts hold
       }
+      if {[string match spare_* [$inst getName]]} {
+        dict incr counts spares
+      }
       if {[string match *_ASAP7_75t_SL $name]} {
         dict incr counts slvt
       }
@@ -96,6 +99,8 @@ namespace eval ddbp {
     puts [format "cells %d, logic cells %d (taps and fill %d), flops %d, clock buffers %d, hold buffers %d" \
       [dict get $counts cells] $logic [dict get $counts physical] [dict get $counts flops] \
       [dict get $counts clock] [dict get $counts hold]]
+    puts [format "spare pool %d cells, logic cells without it %d" \
+      [dict get $counts spares] [expr {$logic - [dict get $counts spares]}]]
     puts [format "SLVT %.1f%% of logic cells, logic area %.0f um2" \
       [expr {100.0 * [dict get $counts slvt] / $logic}] $logic_area]
   }
