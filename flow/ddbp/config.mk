@@ -67,6 +67,12 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+# The placer's congestion estimate spreads nets over the tiles, where the top
+# has only M7, and finds about 30% of its bins overflowed where global routing
+# finds none. In 1.1 its inflation rounds ended at their first snapshot after
+# seven rounds, and on the netlist of 1.2 they inflated for twelve rounds and
+# diverged (GPL-0305). Routability is judged at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 # Long nets in the channels read slower once routed and extracted than repair
 # sees them at global routing. The first full pass had 48 pins over the 320 ps
 # limit at sign-off (worst 403 ps), where repair at global routing had found
