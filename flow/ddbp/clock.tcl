@@ -245,28 +245,36 @@ namespace eval ddbp {
   settle
 
   # BALANCE
-  # Every tile clock pin is brought within the tolerance of the latest one by
-  # delay buffers at the start of its spine. The top's registers then wait
-  # for the tiles' registers, which lie the view's insertion delay behind the
-  # pins, by delay buffers ahead of the register tree. Counts are rounded
-  # down, so that a round overshoots by no more than the error in the step,
-  # which is measured again on the register chain.
+  # Every tile clock pin is brought within the tolerance of the latest pin of
+  # the first round by delay buffers at the start of its spine. That target
+  # stays fixed. One buffer (about 25 ps) is a coarser step than the
+  # tolerance, so a tile that took one more buffer than it needed would
+  # otherwise become the latest pin, and the others would follow it up round
+  # after round. The top's registers then wait for the tiles' registers,
+  # which lie the view's insertion delay behind the pins, by delay buffers
+  # ahead of the register tree. Their count is rounded down, so that a round
+  # overshoots by no more than the error in the step, which is measured
+  # again on the register chain.
+  set target {}
   for {set round 1} {$round <= 6} {incr round} {
     set tile_arrivals {}
     dict for {name start} $spine_starts {
       dict set tile_arrivals $name [arrival [[$block findInst $name] findITerm clk]]
     }
     set latest [tcl::mathfunc::max {*}[dict values $tile_arrivals]]
+    if {$target eq ""} {
+      set target $latest
+    }
     set register_arrival [mean_arrival $registers]
     set register_short [expr {$latest + $::ddbp_tile_insertion - $register_arrival}]
-    utl::info FLW 966 [format "balance round %d: tile pins %.1f to %.1f ps, registers %.1f ps, %.1f ps short, step %.1f ps" \
-      $round [tcl::mathfunc::min {*}[dict values $tile_arrivals]] $latest $register_arrival $register_short $step]
+    utl::info FLW 966 [format "balance round %d: tile pins %.1f to %.1f ps (target %.1f ps), registers %.1f ps, %.1f ps short, step %.1f ps" \
+      $round [tcl::mathfunc::min {*}[dict values $tile_arrivals]] $latest $target $register_arrival $register_short $step]
 
     set added 0
     dict for {name start} $spine_starts {
-      set short [expr {$latest - [dict get $tile_arrivals $name]}]
+      set short [expr {$target - [dict get $tile_arrivals $name]}]
       if {$short > $balance_tolerance} {
-        delay_pin $start [expr {max(1, int($short / $step))}] tile_delay
+        delay_pin $start [expr {max(1, round($short / $step))}] tile_delay
         incr added
       }
     }
