@@ -66,3 +66,22 @@ check-flat-timing:
 			exit !(setup >= 0 && hold >= 0 && top == 0 && tile == 0 && $$NF == "PASS") }' || failed=1; \
 	done; \
 	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+# SETUP MARGIN
+# The top's worst setup slack at SS in func on registers, tile pins and ports,
+# and on the paths through the lockup latches into the tiles. The latches'
+# own D pins borrow and read zero, so they are left out. A report, not a
+# check: it fails only when it cannot give both figures.
+SETUP_MARGIN_LOG ?= build/setup_margin.log
+
+.PHONY: report-setup-margin
+report-setup-margin:
+	@mkdir -p $(dir $(SETUP_MARGIN_LOG))
+	@libs="$$(MAKEFLAGS= make --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ddbp/config.mk \
+		WORK_HOME=$(CURDIR)/$(FLAT_TIMING_DIR)/flow $(FLAT_FLOW_VARS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	MARGIN_NETLIST=$(FLAT_TOP_OUT)/layout/final.v MARGIN_SPEF=$(FLAT_TOP_OUT)/parasitics/SS.spef MARGIN_SDC=$(FLAT_FUNC_SDC) \
+	MARGIN_LIBS="$$libs" sta -no_splash -no_init -threads $(FLAT_THREADS) -exit tests/signoff/setup_margin.tcl \
+		> $(SETUP_MARGIN_LOG) 2>&1; \
+	status=$$?; \
+	grep '^setup margin: ' $(SETUP_MARGIN_LOG); \
+	[ $$status -eq 0 ] && [ $$(grep -c '^setup margin: \(registers\|latches into tiles\) -\?[0-9.]* ps at ' $(SETUP_MARGIN_LOG)) -eq 2 ]
