@@ -416,3 +416,14 @@ Findings of this work
        ``BVALID`` rises, found from the registered ``lite_phase``; a clear
        acts before a same-edge count
      - bench run ``axil``
+   * - W3
+     - The RTL keeps one copy of the broadcast and geometry registers for
+       each arm, but the synthesised netlists of 1.0, 1.1 and 1.2 hold one
+       set of 156 registers (``arm_*[0][...]``) that drives all eight tiles,
+       since the keep attribute on the block does not reach the registers
+     - low
+     - none in 1.2, whose RTL changes only for the revision. The
+       specification says what is built, and the arm clusters of the spare
+       pool sit in each arm's channel instead of beside copy registers
+     - the top's flight paths in its placement report and the sign-off's
+       slack check

@@ -140,7 +140,8 @@ addresses read 0 and ignore writes. WSTRB selects the bytes of a write.
      - ``ID``
      - RO
      - 0x0DDB0001
-     - block identifier
+     - [31:8] block identifier (0x0DDB00), [7:0] revision (0x01 in
+       release 1.2, changed only by a metal change)
    * - 0x004
      - ``CONFIG``
      - RO

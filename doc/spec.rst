@@ -484,9 +484,12 @@ scales these figures.
   channel since only the addressed tile drives non-zero data.
 * Every path between a top register and a tile register is one cycle with
   only buffers and the drain OR between, and takes at most 60% of the period
-  at SS after placement. The window and geometry buses are registered once
-  more for each arm of the L (upper row, lower left, lower right), so that no
-  register drives more than three tiles.
+  at SS after placement. The RTL registers the window and geometry buses
+  once more for each arm of the L (upper row, lower left, lower right), so
+  that no register would drive more than three tiles. Synthesis merges the
+  three copies into one set of 156 registers, because the keep attribute on
+  their block does not reach the registers, so in the netlists of releases
+  1.0 to 1.2 one set drives all eight tiles through repair buffers.
 
 Power: tiles have M1 and M2 rails, M5 and M6 straps, and M5 straps over each
 SRAM to its M4 pins, with supply pins on M6. The top adds M7 straps over the
@@ -687,6 +690,109 @@ The power grid is not thinned for the lower average. A steep row clocks both
 ports of one bank every cycle for about 290 ns, and the grid and the IR
 figures keep release 1.0's worst case of 11 mW (15.7 mA) for each SRAM.
 
+Spare cells and revision
+------------------------
+
+From release 1.2 each level carries a pool of spare cells, so that a later
+change of function or a timing fix beyond resizing can be made in metal
+alone. The top carries about 3% of its own cells as spares, since its
+control logic is where fixes are likeliest, and the tile about 1%, since
+every tile spare is paid eight times. A fix in one top unit of about 150
+cells, about 20 of them flops, must find its cells in the clusters within
+about 100 um of that unit.
+
+Spares come in clusters of 24 cells and two tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - purpose
+   * - INVx1, INVx2, BUFx2, NAND2x1, NAND2x2, NOR2x1, NOR2x2, AND2x2,
+       OR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2, XNOR2x2 (RVT)
+     - 15
+     - logic
+   * - INVx1, NAND2x1, NOR2x1 (LVT)
+     - 3
+     - faster logic
+   * - BUFx4 (two) and INVx4 (LVT)
+     - 3
+     - drivers for hops of up to 100 um
+   * - SDFHx1 (LVT)
+     - 3
+     - flops, one in eight cells
+   * - TIELOx1 and TIEHIx1 (LVT)
+     - 2
+     - the cluster's own constants
+
+An x1 cell drives only about 60 um of wire within the top's 304 ps slew
+limit at SS (100 um is about 19 fF, and INVx1, NAND2x1 and AOI22x1 rise in
+286 to 336 ps into 20 fF), so a longer hop goes through a BUFx4 or INVx4.
+AOI21, OAI21, AOI22 and OAI22 exist in the kit only at x1, and XOR2 and
+XNOR2 below x2 are banned by the kit update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - placed beside
+   * - tile
+     - 10
+     - each lane's merge, weight and accumulate registers (six), and the
+       port registers, cut into four runs from left to right
+   * - top
+     - 19
+     - the intake, the register file (``u_axil`` and ``u_status``), the
+       geometry unit, the sequencer and the drain, 16 clusters in proportion
+       to each unit's cells, and one in the channel of each arm below its
+       middle tile
+
+The clusters are created after global placement, at the median place of the
+registers that they serve, and are legalized with the rest in detailed
+placement, after which they are fixed. A unit's cells are its registers and
+the logic that feeds them, since synthesis names only the registers after
+their unit. Spare cells are named ``spare_<region>_<n>_<index>``, with the
+ties ``_tielo`` and ``_tiehi`` and the tie net ``_low``.
+
+Every input of a spare gate is on the cluster's TIELO, and its output is
+open. A spare flop is a working scan flop: CLK on the ungated clock tree, SE
+on ``scan_en``, SI and QN in a scan chain, and only D on the TIELO, so that
+using it changes neither a clock sink nor a chain. Every spare is connected
+to its supplies and ties before it is marked dont_touch, because OpenDB
+refuses to connect or disconnect a pin of a dont_touch instance and
+``global_connect`` skips one. Spare gates, tie cells and the tie nets are
+dont_touch. Spare flops are not, so that chain stitching and the tree
+builder can connect them.
+
+The low byte of ``ID`` is the revision. The wrapper ``ddbp_revision`` holds
+a TIEHI and a TIELO for each bit, and the bit's net, one of eight into the
+register file's read path, comes from one of them. Both cells of every pair
+are kept through synthesis and through the floorplan's dead-logic removal and
+tie repair, fixed beside the read-path cell that the bit feeds and named
+``spare_revision_<bit>_high`` and ``_low``. Release 1.2 reads 0x0DDB0001.
+
+A metal change uses the pool as follows:
+
+* The inventory that ``make check-spares`` writes (build/spares) gives every
+  spare cell with its master, place and connections, and each cluster's
+  drivers. Cells are taken from the clusters nearest the fix.
+* dont_touch is cleared on each spare gate that is used, and on its
+  cluster's tie net where pins leave it. The inputs are moved from the tie
+  net to the new function and the output is connected.
+* A used spare flop keeps CLK, SE, SI and QN, and only D moves to the new
+  function, so that the chain and the clock tree are unchanged.
+* The revision changes by moving a bit's net from one cell of its pair to
+  the other.
+* Only the metal layers are routed again, and the sign-off's ``frozen``
+  check holds the base layers.
+
+``make check-spares`` reads the synthesised, placed and final databases of
+each level and fails on a spare that is missing, moved, resized, used or tied
+on a pin other than those above, and on a revision bit that lacks either tie
+cell. It is part of ``make signoff``.
+
 RTL freeze
 ----------
 
@@ -702,3 +808,10 @@ gained a clock gate on each port and an assertion that each port clock edge
 comes with the port's enable or ``scan_en``, and the lanes pass ``scan_en``
 to it. The function, the throughput (1,042 cycles a view) and the tile's pins
 are those of release 1.0.
+
+Release 1.2 adds the wrapper ``ddbp_revision``, which drives ``ID[7:0]``
+from tie cells that a metal change can swap, and the register file reads it.
+The review of the release's plan asked for it, because a metal fix must be
+able to change the revision that software reads. ``ID`` still reads
+0x0DDB0001, and the function, the throughput and the tile's pins are those
+of release 1.1.
