@@ -59,8 +59,10 @@ namespace eval ddbp {
   # REVISION
   # Each ID bit's pair of tie cells goes beside the read-path cell that the
   # bit feeds.
+  set revision_cells {}
   for {set bit 0} {$bit < 8} {incr bit} {
     set pair [list [$block findInst spare_revision_${bit}_high] [$block findInst spare_revision_${bit}_low]]
+    lappend revision_cells {*}$pair
     set load {}
     foreach inst $pair {
       set output [lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]]
@@ -84,7 +86,14 @@ namespace eval ddbp {
       incr x [[$inst getMaster] getWidth]
     }
   }
+
+  # The revision cells have been dont_touch since the floorplan, so the grid's
+  # supply connection skipped them. They are released for global_connect and
+  # marked again with the pool.
+  foreach inst $revision_cells {
+    $inst setDoNotTouch 0
+  }
   global_connect
-  mark_spares $pool
+  mark_spares [concat $pool $revision_cells]
   utl::info FLW 976 "spare pool of [llength $pool] cells in [expr {$unit_clusters + 3}] clusters"
 }
