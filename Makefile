@@ -64,6 +64,7 @@ include flow/eco.mk
 # The hand-off reads the closed databases.
 include flow/handoff.mk
 include tests/signoff/rules.mk
+include tests/spares/rules.mk
 include tests/signoff/flat.mk
 include tests/power/rules.mk
 include tests/signoff/sram_skew.mk
@@ -111,7 +112,8 @@ SIGNOFF_LOGS := build/signoff-logs
 # The project's own checks on the final databases. The IR sum and flat timing
 # read both levels' runs, so they follow the top's, and the SRAM power check
 # reads the tile's.
-OWN_CHECKS := check-slvt check-floorplan-targets check-banned check-four-state check-four-state-broken \
+OWN_CHECKS := check-slvt check-floorplan-targets check-banned check-spares check-spares-broken \
+	check-four-state check-four-state-broken \
 	ddbp_tile-scan-shift ddbp_tile-scan-shift-broken ddbp-scan-shift ddbp-scan-shift-broken
 final_stages := SCAN_STAGE=6_final TOP_SCAN_STAGE=6_final \
 	TOP_SCAN_DIR=$(call closed,ddbp) CHECK_TOP_DIR=$(call closed,ddbp) XSIM_TOP_ODB=$(call closed,ddbp)/6_final.odb
