@@ -15,6 +15,9 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
 # Offscreen there is no window to fit, so the area and width are given.
+# The spare pool is drawn highlighted.
+select -type Inst -name spare_* -highlight 3
+
 set die [[ord::get_db_block] getDieArea]
 set area [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $dbu}]
 save_image -area $area -width 1200 $::env(IMAGE_FILE)
