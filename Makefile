@@ -113,6 +113,7 @@ SIGNOFF_LOGS := build/signoff-logs
 # read both levels' runs, so they follow the top's, and the SRAM power check
 # reads the tile's.
 OWN_CHECKS := check-slvt check-floorplan-targets check-banned check-spares check-spares-broken \
+	check-spare-reach check-spare-reach-broken \
 	check-four-state check-four-state-broken \
 	ddbp_tile-scan-shift ddbp_tile-scan-shift-broken ddbp-scan-shift ddbp-scan-shift-broken
 final_stages := SCAN_STAGE=6_final TOP_SCAN_STAGE=6_final \

@@ -301,6 +301,58 @@ The constraints give two modes only. A capture mode is not constrained, and
 since each mode holds ``scan_en`` and ``test_mode`` by case analysis, their
 switching is not timed.
 
+Spare cells
+-----------
+
+Both levels carry a pool of spare cells for metal-only changes, and the low
+byte of ``ID`` is a revision that a metal change can alter (doc/spec.rst,
+Spare cells and revision). ``make check-spares`` writes the inventory that a
+change starts from in build/spares: every spare cell with its master, place,
+orientation and connections, each cluster's place and strong drivers, and
+the revision pairs. The figures below are from the first build of 1.2
+(runs/release-1.2-build.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and region
+     - clusters
+     - centres (um)
+   * - tile, lane 0 merge, weight, accumulate
+     - 3
+     - (26.9, 80.1), (24.1, 83.7), (17.0, 47.3)
+   * - tile, lane 1 merge, weight, accumulate
+     - 3
+     - (45.9, 80.3), (54.4, 72.8), (56.1, 40.8)
+   * - tile, port registers
+     - 4
+     - (19.1, 86.5), (31.2, 2.3), (42.3, 2.6), (52.4, 8.5)
+   * - top, intake
+     - 3
+     - (227.6, 49.8), (246.1, 64.5), (253.9, 63.7)
+   * - top, register file
+     - 2
+     - (209.9, 13.5), (217.7, 19.7)
+   * - top, geometry
+     - 5
+     - from (200.7, 61.3) to (239.1, 61.4)
+   * - top, sequencer
+     - 1
+     - (230.0, 51.2)
+   * - top, drain
+     - 5
+     - from (230.4, 96.5) to (257.5, 93.0)
+   * - top, arms (upper row, lower left, lower right)
+     - 3
+     - (120.6, 129.9), (121.0, 9.0), (384.3, 8.9)
+
+Every cluster holds 24 spare cells (three of them SDFHx1 flops and three
+strong drivers) and two tie cells. A tile carries 260 spare cells in
+33.5 um2, 1.0% of its 3,390.9 um2 of cells. The top carries 494 in its 19
+clusters and the 16 revision tie cells, 510 in all in 64.4 um2. The spare
+flops are in the scan chains and on the ungated clock tree, so a change that
+uses one changes neither.
+
 Hand-off views
 --------------
 

@@ -73,3 +73,14 @@ check-spares-broken:
 	$(call spares_baseline,ddbp_tile,$(SPARES_TILE_DIR),$(SPARES_TILE_FINAL))
 	$(call spares_fault,ddbp_tile,$(SPARES_TILE_DIR),$(SPARES_TILE_FINAL),moved,moved from)
 	$(call spares_fault,ddbp_tile,$(SPARES_TILE_DIR),$(SPARES_TILE_FINAL),retied,input A on)
+
+# REACH
+# A fix in one top unit of about 150 cells, about 20 of them flops, must find
+# them in the clusters within about 100 um of the unit. The broken target
+# asks the same within 20 um and passes only when that fails.
+.PHONY: check-spare-reach check-spare-reach-broken
+check-spare-reach: check-spares
+	$(odb_python) tests/spares/reach.py --odb $(SPARES_TOP_FINAL) --clusters $(SPARES_DIR)/ddbp_clusters.tsv
+
+check-spare-reach-broken: check-spares
+	! $(odb_python) tests/spares/reach.py --odb $(SPARES_TOP_FINAL) --clusters $(SPARES_DIR)/ddbp_clusters.tsv --radius 20
