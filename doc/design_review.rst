@@ -312,7 +312,8 @@ against 3.6 mW of headroom to 52 mW, and the tile chains grow to about 833
 flops. About 19 top clusters of about 3 flops hold a 20-flop fix within
 100 um of a unit's worst corner (8 to 12 clusters). The rows below were
 written before the RTL and flow of the change, and the last column names the
-run that covers each.
+run that covers each. All of them ran on the first build of 1.2
+(runs/release-1.2-build.rst).
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +336,9 @@ run that covers each.
        it is marked. Spare flops stay free of dont_touch and the inventory
        check guards them, and a later metal change clears dont_touch on the
        spares that it uses
-     - both levels built to GDS with the pool, and ``make check-spares`` on
-       the final databases (to come)
+     - both levels built to GDS with the pool and signed off, and ``make
+       check-spares`` on the final databases (first build of 1.2,
+       runs/release-1.2-build.rst)
    * - S2
      - With one tie cell of a revision bit's pair left with an open output,
        synthesis's ``opt_clean -purge`` and the floorplan's dead-logic
@@ -350,7 +352,8 @@ run that covers each.
        beside the read path and named ``spare_revision_*``. The own check
        fails on a bit that lacks either
      - ``make check-spares`` on the synthesised and the final top, and
-       ``make check-spares-broken`` with one tie cell removed (to come)
+       ``make check-spares-broken`` with ``spare_revision_3_high`` removed
+       (first build of 1.2)
    * - S3
      - A spare flop created as SDFH with every input tied keeps SE low, so in
        shift it loads D = 0 at every edge and every bit downstream of it
@@ -362,7 +365,8 @@ run that covers each.
        and its output in a chain, and only D is tied. The inventory check
        exempts exactly those pins
      - the scan shift simulation of both levels on the final netlists, with
-       the spare flops in the chains (to come)
+       the spare flops in the chains of 832 or 833 and 892 to 894 (first
+       build of 1.2)
    * - S4
      - At SS, 100 um of signal wire is about 19 fF, and at 20 fF the
        Liberty gives rise transitions of 286 to 336 ps for INVx1, NAND2x1
@@ -374,8 +378,9 @@ run that covers each.
      - each cluster holds strong drivers (BUFx4 and INVx4 in LVT) for long
        hops, and the specification states that an x1 cell drives only about
        60 um within 304 ps at SS
-     - the inventory lists each cluster's drivers (to come). The first
-       metal change's sign-off shows the slew on its hops
+     - the inventory lists each cluster's drivers (build/spares, first
+       build of 1.2). The first metal change's sign-off, still to come,
+       shows the slew on its hops
    * - S5
      - The mix named XOR2 and XNOR2 at x1, which the kit update bans, and
        BUFx1, AND2x1, OR2x1 and x2 AOI and OAI cells, which the kit does not
@@ -385,7 +390,7 @@ run that covers each.
        NAND2x1, NAND2x2, NOR2x1, NOR2x2, AND2x2, OR2x2, AOI21x1, OAI21x1,
        AOI22x1, OAI22x1, XOR2x2 and XNOR2x2, with BUFx4 and INVx4 in LVT as
        drivers and SDFH flops
-     - ``make check-banned`` on both final databases (to come)
+     - ``make check-banned`` on both final databases (first build of 1.2)
 
 Findings of this work
 ---------------------

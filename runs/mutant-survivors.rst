@@ -96,3 +96,13 @@ configurations have no extra bench, so the bars are those of a release.
        a gate by the SRAM's power, and ``make check-macro-power-broken``
        shows it failing on a gate held open
 
+
+Release 1.2
+-----------
+
+The mutants check ran on the RTL with the revision wrapper, at the top in
+its function run and at the tile in its sign-off run of the first build of
+1.2 (runs/release-1.2-build.rst). The draws gave the same survivors as 1.1:
+``ddbp`` 2 and 28 (28 of 30 caught, 20 of 20 in control logic) and
+``ddbp_tile`` 6, 8 and 29 (27 of 30 and 20 of 20). No mutant fell in
+``ddbp_revision``.
