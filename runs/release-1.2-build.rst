@@ -34,10 +34,10 @@ pool went in after global placement and the spare flops joined the chains:
    [INFO FLW-0940] chain 3: 832 flops from drn_data\[43\]$_DFF_P_ to gen_lane\[1\].u_lane.u_rmw.sum_other\[0\]$_DFF_P_
    [INFO FLW-0975] 260 spare cells fixed in place
 
-The first placement of the pool left every spare without supplies, because
-``global_connect`` skips a dont_touch instance (ODB-0383). The pool is now
-marked only after its supplies are connected, and the marking step stops on
-a spare without them (FLW-0980). The tile then went to GDS in 44 min and
+A trial of the pool script on the placed tile of 1.1 left every spare
+without supplies, because ``global_connect`` skips a dont_touch instance
+(ODB-0383). The pool is now marked only after its supplies are connected,
+and the marking step stops on a spare without them (FLW-0980). The tile then went to GDS in 44 min and
 passed its whole sign-off run:
 
 .. code-block:: text
