@@ -29,6 +29,16 @@ REVISION_BITS = 8
 TIE_MASTER = {"high": TIE_HIGH, "low": TIE_LOW}
 TIE_PIN = {"high": "H", "low": "L"}
 
+# CLUSTERS
+# Ten clusters a tile and nineteen at the top, in every region that the flow
+# fills
+CLUSTER_COUNT = {"ddbp_tile": 10, "ddbp": 19}
+REGIONS = {
+    "ddbp_tile": {"lane0_merge", "lane0_weight", "lane0_accumulate",
+                  "lane1_merge", "lane1_weight", "lane1_accumulate", "ports"},
+    "ddbp": {"intake", "regfile", "geometry", "sequencer", "drain", "arm0", "arm1", "arm2"},
+}
+
 CLUSTER_CELL = re.compile(r"^(spare_(.+)_(\d+))_(\d\d|tielo|tiehi)$")
 REVISION_CELL = re.compile(r"^spare_revision_(\d+)_(high|low)$")
 SYNTH_REVISION_CELL = re.compile(r"^u_axil\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$")
@@ -429,6 +439,12 @@ def check_pool(level, block, stage):
     for region, found in sorted(numbers.items()):
         for number in sorted(set(range(max(found) + 1)) - set(found)):
             report(level, f"spare_{region}_{number}", f"cluster missing from region {region} ({stage})")
+    for region in sorted(REGIONS[level] - set(numbers)):
+        report(level, f"spare_{region}_0", f"no cluster in region {region} ({stage})")
+    for region in sorted(set(numbers) - REGIONS[level]):
+        report(level, f"spare_{region}_*", f"cluster in unknown region {region} ({stage})")
+    if len(clusters) != CLUSTER_COUNT[level]:
+        report(level, "spare_*", f"{len(clusters)} clusters, {CLUSTER_COUNT[level]} expected ({stage})")
 
     for cluster in sorted(clusters):
         check_cluster(level, cluster, clusters[cluster], block, stage)
