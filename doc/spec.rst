@@ -790,8 +790,9 @@ A metal change uses the pool as follows:
 
 ``make check-spares`` reads the synthesised, placed and final databases of
 each level and fails on a spare that is missing, moved, resized, used or tied
-on a pin other than those above, and on a revision bit that lacks either tie
-cell. It is part of ``make signoff``.
+on a pin other than those above, on a revision bit that lacks either tie
+cell, and on a revision cell more than 5 um from the read-path cell that its
+bit feeds. It is part of ``make signoff``.
 
 RTL freeze
 ----------

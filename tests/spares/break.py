@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from database import fail, read_block  # noqa: E402
 
 SHIFT_SITES = 3
+STRAY_UM = 20
 REVISION_CELL = "spare_revision_3_high"
 
 
@@ -102,7 +103,23 @@ def remove(block):
     return REVISION_CELL, "removed"
 
 
-FAULTS = {"moved": move, "used": use, "retied": retie, "removed": remove}
+def stray(block):
+    inst = block.findInst(REVISION_CELL)
+    if inst is None:
+        fail(f"no {REVISION_CELL} in {block.getName()}")
+    x, y = inst.getLocation()
+    status = inst.getPlacementStatus()
+
+    def shift():
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(x + STRAY_UM * block.getDbUnitsPerMicron(), y)
+        inst.setPlacementStatus(status)
+
+    edit(inst, shift)
+    return REVISION_CELL, f"moved by {STRAY_UM} um"
+
+
+FAULTS = {"moved": move, "used": use, "retied": retie, "removed": remove, "strayed": stray}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--fault", required=True, choices=sorted(FAULTS))

@@ -30,8 +30,9 @@ check-spares:
 # BROKEN COPIES
 # Copies of a level's final database with one fault each: a spare gate moved
 # by three sites, a spare gate used (its output on a live net on the top, its
-# input moved onto one on the tile), and the top's spare_revision_3_high
-# removed. Each copy must fail the check, the FAIL lines that the unbroken
+# input moved onto one on the tile), the top's spare_revision_3_high removed,
+# and the same cell moved 20 um away from the read-path cell that its bit
+# feeds. Each copy must fail the check, the FAIL lines that the unbroken
 # database does not give must all name the changed cell, and one of them must
 # give the reason. The unbroken run sets the baseline, so that a finding in
 # the real pool does not hide or fake a result here.
@@ -70,6 +71,7 @@ check-spares-broken:
 	$(call spares_fault,ddbp,$(SPARES_TOP_DIR),$(SPARES_TOP_FINAL),moved,moved from)
 	$(call spares_fault,ddbp,$(SPARES_TOP_DIR),$(SPARES_TOP_FINAL),used,used)
 	$(call spares_fault,ddbp,$(SPARES_TOP_DIR),$(SPARES_TOP_FINAL),removed,revision bit 3 lacks its high tie cell)
+	$(call spares_fault,ddbp,$(SPARES_TOP_DIR),$(SPARES_TOP_FINAL),strayed,away from the load of revision bit 3)
 	$(call spares_baseline,ddbp_tile,$(SPARES_TILE_DIR),$(SPARES_TILE_FINAL))
 	$(call spares_fault,ddbp_tile,$(SPARES_TILE_DIR),$(SPARES_TILE_FINAL),moved,moved from)
 	$(call spares_fault,ddbp_tile,$(SPARES_TILE_DIR),$(SPARES_TILE_FINAL),retied,input A on)

@@ -28,6 +28,10 @@ REVISION = 0x01
 REVISION_BITS = 8
 TIE_MASTER = {"high": TIE_HIGH, "low": TIE_LOW}
 TIE_PIN = {"high": "H", "low": "L"}
+# Both cells of a pair sit beside the read-path cell that the bit feeds, so
+# that moving the bit's net between them is a short metal change. On 1.2's
+# first routed top every cell lies within 1.4 um of its load.
+REVISION_REACH_UM = 5.0
 
 # CLUSTERS
 # Ten clusters a tile and nineteen at the top, in every region that the flow
@@ -384,6 +388,33 @@ def revision_bit(revision, bit):
     return None
 
 
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+# Manhattan distance from each cell of a bit's pair to every load of the
+# driving cell
+def check_revision_place(level, revision, bit, drive_side, stage):
+    driver = revision[(bit, drive_side)]
+    block = driver.getBlock()
+    net = driver.findITerm(TIE_PIN[drive_side]).getNet()
+    if net is None:
+        return
+    for iterm in net.getITerms():
+        load = iterm.getInst()
+        if load.getName() == driver.getName():
+            continue
+        load_x, load_y = centre(load)
+        for side in ("high", "low"):
+            inst = revision[(bit, side)]
+            x, y = centre(inst)
+            distance = microns(block, abs(x - load_x) + abs(y - load_y))
+            if distance > REVISION_REACH_UM:
+                report(level, inst.getName(), f"away from the load of revision bit {bit}, {load.getName()}: "
+                                              f"{distance:.2f} um, more than {REVISION_REACH_UM} um ({stage})")
+
+
 def check_revision(level, revision, stage):
     for bit, side in sorted(set(revision) - {(bit, side) for bit in range(REVISION_BITS) for side in TIE_PIN}):
         report(level, revision[(bit, side)].getName(), f"no such revision bit ({stage})")
@@ -418,6 +449,7 @@ def check_revision(level, revision, stage):
                                   f"bit {bit} of 0x{REVISION:02x} is {wanted} ({stage})")
         if present:
             complete += 1
+            check_revision_place(level, revision, bit, drive_side, stage)
     value = [revision_bit(revision, bit) for bit in range(REVISION_BITS)]
     if None not in value:
         print(f"{level} {stage}: revision reads 0x{sum(bit << index for index, bit in enumerate(value)):02x}")
