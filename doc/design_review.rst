@@ -313,7 +313,8 @@ flops. About 19 top clusters of about 3 flops hold a 20-flop fix within
 100 um of a unit's worst corner (8 to 12 clusters). The rows below were
 written before the RTL and flow of the change, and the last column names the
 run that covers each. All of them ran on the first build of 1.2
-(runs/release-1.2-build.rst).
+(runs/release-1.2-build.rst) and again in its release run
+(runs/release-1.2.rst), whose final databases equal the first build's.
 
 .. list-table::
    :header-rows: 1

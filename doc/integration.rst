@@ -310,7 +310,8 @@ Spare cells and revision). ``make check-spares`` writes the inventory that a
 change starts from in build/spares: every spare cell with its master, place,
 orientation and connections, each cluster's place and strong drivers, and
 the revision pairs. The figures below are from the first build of 1.2
-(runs/release-1.2-build.rst).
+(runs/release-1.2-build.rst); the release run's final databases equal that
+build's (runs/release-1.2.rst).
 
 .. list-table::
    :header-rows: 1

@@ -676,7 +676,9 @@ ports add up to 0.72 of a port clocked every cycle, so a tile saves
      - 425 mW
 
 The release run of 1.1 measured 48.4 mW a tile and 393.05 mW for the
-block, the top's own cells 5.7 mW of it (runs/release-1.1.rst, run 2).
+block, the top's own cells 5.7 mW of it (runs/release-1.1.rst, run 2). The
+release run of 1.2, with the spare pool, measured 48.54 mW a tile and
+394.09 mW for the block (runs/release-1.2.rst).
 
 The saving is an estimate on the SRAM's Liberty, which is a placeholder view
 of the macro. A real macro would draw less on an idle clock edge than on an

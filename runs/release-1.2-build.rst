@@ -332,9 +332,9 @@ Not run or not done
 -------------------
 
 * The release run of 1.2, one ``make release`` from a clean checkout with
-  ``build/`` linked to an empty folder, has not been made. The sign-off runs
-  above used ``--record``, which wrote the figures that the release run
-  must match into runs/signoff.csv.
+  ``build/`` linked to an empty folder, was not part of this build; it came
+  later (runs/release-1.2.rst) and matched every figure that the sign-off
+  runs above wrote into runs/signoff.csv with ``--record``.
 * This build folder began with a copy of the updated kit from 1.1's build
   folder. The kit is written by the same script from the same installed
   files, and ``make ci`` wrote it afresh in the CI rehearsal.
