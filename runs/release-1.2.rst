@@ -250,8 +250,8 @@ In the same clone and build folder:
 
 ``check-spares`` with the revision placement rule of commit e8ec422, which
 came after d85c6ea and so was not part of this run, was run afterwards from
-that commit on this run's databases (``make check-spares check-spares-
-broken`` with the folders pointed at this build): both levels passed, and
-the six broken copies (four at the top, two in the tile), the new one with
-``spare_revision_3_high`` moved 20 um away from its load included, were each
-caught on the changed cell.
+that commit on this run's databases (``make check-spares
+check-spares-broken`` with the folders pointed at this build): both levels
+passed, and the six broken copies (four at the top, two in the tile), the
+new one with ``spare_revision_3_high`` moved 20 um away from its load
+included, were each caught on the changed cell.
