@@ -393,6 +393,106 @@ run that covers each. All of them ran on the first build of 1.2
        drivers and SDFH flops
      - ``make check-banned`` on both final databases (first build of 1.2)
 
+Release 1.3 review
+------------------
+
+The plan of release 1.3 makes ``CTRL.HALT`` and revision 0x02 in metal alone
+on the final top of release 1.2. It was reviewed by reading alone, against
+the requirements, the plan, the RTL of the register file, status unit and
+intake, the interface note, the release records of 1.2, the testbench, the
+flow's ECO scripts, the sign-off command's notes and the kit's SS Liberty.
+The header hold-back was found sound: after a TLAST the intake keeps
+``view_tready`` low for two edges and ``ERROR`` is set at the first,
+``HEADER`` is known four edges after beat 2, and a new error at the clearing
+edge keeps the hold. The change needs about five gates for the ready term,
+five or six for the next state of ``HALT``, two or three in the read path
+and one SDFHx1, and the register file has 10 clusters (240 cells, 30 flops)
+within 100 um. The rows below were written before the patches and flow of
+the change. The last column names the run that covers each, and says so
+where that run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The change was planned in ``rtl/``, with the base built from a
+       second checkout. The frozen design's RTL and scripts must stay as
+       they are so that make rebuilds its database. With 1.3 in ``rtl/``,
+       this checkout's flow would build a 1.3 top from synthesis with new
+       base layers, the locked testbench and model would no longer match
+       (``signoff run --only lock`` fails in CI), and the base would need a
+       checkout of d85c6ea
+     - medium
+     - ``rtl/``, ``tb/``, ``model/`` and the 1.2 configurations stay. The
+       RTL and test changes are patches in ``eco/``, applied to a copy under
+       ``build/``. The base is this checkout's own 1.2 build, compared by
+       SHA-1 with the release record of 1.2. The metal change has its own
+       configuration ``ddbp_metal``, whose design file names the copy
+     - not yet run: ``signoff run --only lock,design,bench`` on both top
+       configurations in CI, and the base check in the release run, seen
+       to fail on a changed database (``make metal-base-broken``)
+   * - M2
+     - ``CTRL`` is held on ``lite_clk`` and reset by ``s_axil_aresetn``,
+       and a core reset keeps it. With ``HALT`` reset by ``rst_n``, firmware
+       that writes 0x5 and recovers with a core reset reads 0x1, a ``CTRL``
+       write during a core reset sets ``ENABLE`` and loses ``HALT``, and a
+       lite reset alone leaves 0x5 against a reset value of 0x1
+     - medium
+     - ``HALT`` is a ``clk`` spare flop that loads only at lite edges, with
+       ``ENABLE``'s load condition and ``lite_reset_n`` in its D logic, so
+       it follows every ``CTRL`` rule
+     - not yet run: bench runs ``reset_core`` (0x5 kept through a core
+       reset at every offset near a ``CTRL`` write, then an ``EARLY`` view
+       holds the next header) and ``reset_lite`` (0x1 after a lite reset
+       with ``HALT`` set)
+   * - M3
+     - The ``axil`` run writes 0xfffffffc and 0xfffffffd to ``CTRL`` and
+       expects 0x0 and 0x1, and the testbench's register model gives
+       ``CTRL`` as ``ENABLE`` alone, so the 1.3 RTL fails that run at "CTRL
+       after ENABLE cleared". The design file already lists twelve runs, the
+       most that sign-off accepts, so a new run fails its design check
+     - medium
+     - the test patch changes those expectations to 0x4 and 0x5, carries
+       ``HALT`` in the register model and puts the ``HALT`` cases in the
+       existing runs, which are timed against 40 s
+     - not yet run: 1.2's bench with only the ``ID`` change fails on the
+       patched RTL at that check, and the patched bench passes all twelve
+       runs on the patched RTL and fails on 1.2's
+   * - M4
+     - ``LAST_VIEW`` loads only when a view starts, and a view dropped for
+       ``EARLY``, ``MISSING`` or ``HEADER`` never starts. With views 10, 11
+       and 12 sent under ``HALT`` and 11 ending at beat 40, ``LAST_VIEW``
+       reads 10, ``DROPPED`` counts 1 and 12 waits, while the plan said that
+       ``LAST_VIEW`` points at the failing view. ``FIRST_OPEN`` is set while
+       the flagged view waits, before it starts
+     - medium
+     - the specification says that the failing view is the first sent
+       after ``LAST_VIEW``, that beats discarded after a missing TLAST are
+       not counted, and that ``LAST_VIEW`` names a ``FIRST_OPEN`` view once
+       it has started
+     - not yet run: bench run ``malformed`` under ``HALT`` (views 10, 11
+       and 12, and a ``FIRST_OPEN`` case read at once and after the drain)
+   * - M5
+     - ``detailed_route`` can move untouched wires and clock trunks.
+       ``frozen`` compares the clock tree's cells, places and sinks, not its
+       wires, and only M8 and M9 are held, so a moved trunk passes it while
+       it shifts the balance against the tile clock pins (1.2 ended 4.4 ps
+       short of its 15 ps tolerance) and hold at FF (+12.0 ps), which no new
+       cell may repair
+     - low
+     - the run record gives the nets rerouted against the patch's own
+       nets, every layer whose wiring changed, and the clock arrival at the
+       tile clock pins and port registers before and after. Sign-off's clock
+       and hold checks judge the result
+     - not yet run: the before-and-after table in the metal change's run
+       record
+
 Findings of this work
 ---------------------
 
@@ -428,8 +528,9 @@ Findings of this work
        set of 156 registers (``arm_*[0][...]``) that drives all eight tiles,
        since the keep attribute on the block does not reach the registers
      - low
-     - none in 1.2, whose RTL changes only for the revision. The
-       specification says what is built, and the arm clusters of the spare
-       pool sit in each arm's channel instead of beside copy registers
+     - none in 1.2, whose RTL changes only for the revision, and none in
+       1.3, which changes metal alone. It stays open. The specification
+       says what is built, and the arm clusters of the spare pool sit in
+       each arm's channel instead of beside copy registers
      - the top's flight paths in its placement report and the sign-off's
        slack check
