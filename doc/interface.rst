@@ -107,8 +107,8 @@ A view is 67 beats with TLAST on beat 66 only.
        [63:48] ``s[2i+1]``
 
 ``view_tready`` is a register. For a header beat (beat 0) it is high only when
-``CTRL.ENABLE`` is 1, no view or patch action is waiting to start, and the
-block is out of reset. Beats 1 to 66 of a view, and beats that the intake
+``CTRL.ENABLE`` is 1, ``CTRL.HALT`` does not hold headers back (below), no
+view or patch action is waiting to start, and the block is out of reset. Beats 1 to 66 of a view, and beats that the intake
 discards after a missing TLAST, are accepted whenever they are offered. Gaps
 in ``view_tvalid`` are allowed anywhere.
 
@@ -139,9 +139,9 @@ addresses read 0 and ignore writes. WSTRB selects the bytes of a write.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0DDB0001
-     - [31:8] block identifier (0x0DDB00), [7:0] revision (0x01 in
-       release 1.2, changed only by a metal change)
+     - 0x0DDB0002
+     - [31:8] block identifier (0x0DDB00), [7:0] revision (0x02 in
+       release 1.3, 0x01 in release 1.2, changed only by a metal change)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -153,7 +153,9 @@ addresses read 0 and ignore writes. WSTRB selects the bytes of a write.
      - 0x00000001
      - [0] ``ENABLE``: header beats are accepted only while 1;
        [1] ``CLEAR``: writing 1 clears the event counters, reads 0;
-       [31:2] read 0
+       [2] ``HALT``: while 1, any set ``ERROR`` bit holds header beats
+       back (release 1.3; reset 0);
+       [31:3] read 0
    * - 0x00C
      - ``STATUS``
      - RO
@@ -188,7 +190,33 @@ addresses read 0 and ignore writes. WSTRB selects the bytes of a write.
 
 ``CTRL`` is held on ``lite_clk`` and reset by ``s_axil_aresetn``. ``STATUS``,
 ``ERROR``, the counters and ``LAST_VIEW`` are held on ``clk`` and reset by
-``rst_n``.
+``rst_n``. ``CTRL.HALT`` is held on ``clk`` but loads only at core edges that
+are also lite edges, and only from the lite reset and ``CTRL`` writes, so it
+behaves exactly as a ``CTRL`` bit on ``lite_clk``: it is cleared by
+``s_axil_aresetn`` and keeps its value through a core reset.
+
+Header hold
+-----------
+
+Release 1.3 adds ``CTRL.HALT``, because firmware that finds an error has
+usually fed further views into the block by then. While ``HALT`` is 1 and
+any ``ERROR`` bit is set, no header beat is accepted, exactly as when
+``ENABLE`` is 0. A view whose header was already accepted is received to its
+end and handled as before, and so are the beats that the intake discards
+after a missing TLAST.
+
+* A view that raises ``EARLY``, ``MISSING`` or ``HEADER`` holds back the
+  header that follows it. The failing view is therefore the first view sent
+  after the one that ``LAST_VIEW`` names, and ``DROPPED`` has counted it.
+  Beats discarded after a missing TLAST are not a view and are not counted.
+* ``FIRST_OPEN`` is set while the flagged view still waits to start, so a
+  read at once gives the previous view in ``LAST_VIEW`` and ``STATUS[3]``
+  set. Once the open patch has drained, the flagged view starts and
+  ``LAST_VIEW`` names it.
+* Writing 1 to every set ``ERROR`` bit, or writing ``HALT`` = 0, lets header
+  beats in again with the timing of setting ``ENABLE`` (below).
+
+With ``HALT`` = 0 the block behaves bit for bit as release 1.2.
 
 AXI4-Lite timing
 ----------------
@@ -230,8 +258,19 @@ Collisions
        W
      - a header beat can still be accepted at edge W+1, and none from W+2 on;
        a view whose header was accepted is received to its end
+   * - ``ERROR`` cleared, or ``CTRL.HALT`` cleared, by a write whose
+       ``BVALID`` rises at core edge W, with ``HALT`` holding headers back
+     - a header beat can be accepted from edge W+2 on, as after ``ENABLE``
+       is set at W
+   * - write of 1 to a set ``ERROR`` bit and a new error of that kind at the
+       same core edge, with ``HALT`` = 1
+     - the bit stays set and headers stay held back
+   * - ``CTRL`` write of ``HALT`` and a core reset
+     - the write takes effect at its lite edge as in any other cycle, and
+       ``HALT`` keeps its value through the core reset
    * - register write while a view runs
-     - takes effect at once; ``ENABLE`` acts only at the next header
+     - takes effect at once; ``ENABLE`` and ``HALT`` act only at the next
+       header
    * - a window half written while the other is read
      - never the same half: the intake writes only the half that no running
        view reads, and a loaded view keeps its half until it has finished

@@ -75,7 +75,13 @@ the tile's ``6_final.odb``, 5675bcb of the top's ``eco/6_final.odb``), and
 the hash column of the flow's stage table gives equal values at every stage
 from synthesis on at both levels. The first build's top log holds two runs
 of that table, whose ``5_1_grt`` hashes differ while the routed databases
-after them are equal; this run's equals the first.
+after them are equal; this run's equals the first. In full, as ``sha1sum``
+gave them on the release run's build folder:
+
+.. code-block:: text
+
+   feb054f6863d8981dfcebc19e4cea70617153d71  build/ddbp_tile/results/asap7/ddbp_tile/base/6_final.odb
+   5675bcb1649c2f0f7ce3479b3574773e5b4593de  build/ddbp/results/asap7/ddbp/eco/6_final.odb
 
 The top's closing ECO, as in the first build:
 
