@@ -8,9 +8,14 @@ SPARES_TOP_DIR ?= $(call results,ddbp)
 SPARES_TILE_FINAL ?= $(call results,ddbp_tile)/6_final.odb
 SPARES_TOP_FINAL ?= $(CHECK_TOP_DIR)/6_final.odb
 
-# level, folder of the synthesised and placed databases, final database, output folder
+# A metal change on the top's final database is judged by its record
+# (SPARES_ECO, eco/ddbp_metal.eco for release 1.3).
+SPARES_ECO ?=
+
+# level, folder of the synthesised and placed databases, final database, output folder, record
 spares_check = $(odb_python) tests/spares/spares.py --level $(1) --synth $(2)/1_synth.odb \
-	--placed $(2)/3_place.odb --final $(3) --out $(4)
+	--placed $(2)/3_place.odb --final $(3) --out $(4) \
+	$(if $(filter ddbp,$(1)),$(if $(or $(5),$(SPARES_ECO)),--eco $(or $(5),$(SPARES_ECO))))
 
 # Both levels are checked even when the first fails.
 .PHONY: check-spares check-spares-broken
@@ -64,6 +69,23 @@ $(call spares_check,$(1),$(2),$(SPARES_BROKEN)/$(1)_$(4).odb,$(SPARES_BROKEN)/$(
 	&& echo "caught $(4) on $(1) at $$cell"
 endef
 
+# A broken copy of the metal change's record, against the unbroken database:
+# fault, sed script that breaks the record, cell and start of the reason that
+# must be among the new FAIL lines
+define spares_record_fault
+sed -e '$(2)' $(SPARES_ECO) > $(SPARES_BROKEN)/record_$(1).eco
+cmp -s $(SPARES_ECO) $(SPARES_BROKEN)/record_$(1).eco && { echo "the record fault $(1) changed nothing"; exit 1; }; \
+	$(call spares_check,ddbp,$(SPARES_TOP_DIR),$(SPARES_TOP_FINAL),$(SPARES_BROKEN)/record_$(1),$(SPARES_BROKEN)/record_$(1).eco) \
+	> $(SPARES_BROKEN)/record_$(1).log 2>&1; \
+	status=$$?; \
+	grep '^FAIL ' $(SPARES_BROKEN)/record_$(1).log | LC_ALL=C sort \
+		| LC_ALL=C comm -13 $(SPARES_BROKEN)/ddbp_clean.fail - > $(SPARES_BROKEN)/record_$(1).fail; \
+	cat $(SPARES_BROKEN)/record_$(1).fail; \
+	tail -n 1 $(SPARES_BROKEN)/record_$(1).log; \
+	[ $$status -eq 1 ] && grep -q "^FAIL ddbp $(3): $(4)" $(SPARES_BROKEN)/record_$(1).fail \
+	&& echo "caught record fault $(1) at $(3)"
+endef
+
 check-spares-broken:
 	rm -rf $(SPARES_BROKEN)
 	mkdir -p $(SPARES_BROKEN)
@@ -72,6 +94,9 @@ check-spares-broken:
 	$(call spares_fault,ddbp,$(SPARES_TOP_DIR),$(SPARES_TOP_FINAL),used,used)
 	$(call spares_fault,ddbp,$(SPARES_TOP_DIR),$(SPARES_TOP_FINAL),removed,revision bit 3 lacks its high tie cell)
 	$(call spares_fault,ddbp,$(SPARES_TOP_DIR),$(SPARES_TOP_FINAL),strayed,away from the load of revision bit 3)
+	$(if $(SPARES_ECO),$(call spares_record_fault,unlisted,/^gate spare_regfile_1_17 /d,spare_regfile_1_17,used))
+	$(if $(SPARES_ECO),$(call spares_record_fault,unused,$$a gate spare_regfile_1_02 BUFx2_ASAP7_75t_R A=header_hold Y=header_spare,spare_regfile_1_02,listed in the ECO record but unused))
+	$(if $(SPARES_ECO),$(call spares_record_fault,revision,/^revision /d,spare_revision_0_low,used))
 	$(call spares_baseline,ddbp_tile,$(SPARES_TILE_DIR),$(SPARES_TILE_FINAL))
 	$(call spares_fault,ddbp_tile,$(SPARES_TILE_DIR),$(SPARES_TILE_FINAL),moved,moved from)
 	$(call spares_fault,ddbp_tile,$(SPARES_TILE_DIR),$(SPARES_TILE_FINAL),retied,input A on)

@@ -59,6 +59,34 @@ def report(level, cell, reason):
     failures.append(line)
 
 
+# ECO RECORD
+# A metal change (eco/ddbp_metal.eco) names each spare that it uses, with
+# its master and the net of each pin it sets, and each revision bit that it
+# moves. Its spares are judged by the record, every other spare as unused.
+def read_record(path):
+    used = {}
+    revision = {}
+    if not os.path.isfile(path):
+        fail(f"no ECO record at {path}")
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if fields[0] == "gate" and len(fields) >= 4:
+                pins = dict(field.split("=", 1) for field in fields[3:] if "=" in field)
+                if len(pins) != len(fields) - 3:
+                    fail(f"{path}:{number}: unreadable connection in {line.strip()}")
+                used[fields[1]] = (fields[2], pins)
+            elif fields[0] == "revision" and len(fields) == 3 and fields[1].isdigit() and fields[2] in ("0", "1"):
+                revision[int(fields[1])] = int(fields[2])
+            elif fields[0] != "pin":
+                fail(f"{path}:{number}: unreadable line {line.strip()}")
+    if not used and not revision:
+        fail(f"{path}: no spare and no revision bit")
+    return used, revision
+
+
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
@@ -304,6 +332,43 @@ def check_flop(level, inst, low_net, stage):
         report(level, name, f"QN reaches no scan chain element ({stage})")
 
 
+# A spare that the record uses has each listed pin on its listed net and an
+# output that drives a load. A used flop keeps CLK, SE and SI as the pool
+# wires them.
+def check_used(level, inst, record, stage):
+    name = inst.getName()
+    master, pins = record
+    if inst.getMaster().getName() != master:
+        report(level, name, f"master {inst.getMaster().getName()}, the ECO record has {master} ({stage})")
+    is_flop = inst.getMaster().getName().startswith("SDFH")
+    for pin, wanted in sorted(pins.items()):
+        iterm = inst.findITerm(pin)
+        if iterm is None:
+            report(level, name, f"no pin {pin}, which the ECO record connects ({stage})")
+            continue
+        net = iterm.getNet()
+        if net is None or net.getName() != wanted:
+            report(level, name, f"listed in the ECO record but unused, {pin} on {net_name(net)}, not on {wanted} ({stage})")
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    if not any(load_count(iterm.getNet()) for iterm in outputs):
+        report(level, name, f"listed in the ECO record but unused, its output drives nothing ({stage})")
+    for iterm in inst.getITerms():
+        pin = iterm.getMTerm().getName()
+        if iterm.getSigType() in ("POWER", "GROUND") or pin in pins:
+            continue
+        if not is_flop or pin not in ("CLK", "SE", "SI"):
+            report(level, name, f"pin {pin} on {net_name(iterm.getNet())}, which the ECO record does not give ({stage})")
+    if is_flop:
+        pins_now = {iterm.getMTerm().getName(): iterm for iterm in inst.getITerms()}
+        for pin, source in (("CLK", clock_source), ("SE", scan_enable_source), ("SI", scan_input_source)):
+            problem = source(pins_now[pin].getNet()) if pin in pins_now else "missing"
+            if problem:
+                report(level, name, f"{pin} {problem} ({stage})")
+        chain, _ = chain_loads(pins_now["QN"].getNet()) if "QN" in pins_now else ([], [])
+        if not chain:
+            report(level, name, f"QN reaches no scan chain element ({stage})")
+
+
 def check_ties(level, cluster, cells, block, stage):
     low_net = f"{cluster}_low"
     tie = cells.get("tielo")
@@ -346,7 +411,7 @@ def check_ties(level, cluster, cells, block, stage):
             report(level, owner, f"net {low_net} feeds {pin_name(iterm)} ({stage})")
 
 
-def check_cluster(level, cluster, cells, block, stage):
+def check_cluster(level, cluster, cells, block, stage, used):
     low_net = f"{cluster}_low"
     expected = {f"{index:02d}": master for index, master in enumerate(MIX)}
     expected["tielo"] = TIE_LOW
@@ -363,10 +428,12 @@ def check_cluster(level, cluster, cells, block, stage):
         if actual != master:
             report(level, name, f"master {actual}, {master} expected ({stage})")
         is_flop = actual.startswith("SDFH")
-        check_placement(level, inst, stage, dont_touch=not is_flop)
+        check_placement(level, inst, stage, dont_touch=not is_flop and name not in used)
         if suffix in ("tielo", "tiehi"):
             continue
-        if is_flop:
+        if name in used:
+            check_used(level, inst, used[name], stage)
+        elif is_flop:
             check_flop(level, inst, low_net, stage)
         else:
             check_gate(level, inst, low_net, stage)
@@ -415,12 +482,12 @@ def check_revision_place(level, revision, bit, drive_side, stage):
                                               f"{distance:.2f} um, more than {REVISION_REACH_UM} um ({stage})")
 
 
-def check_revision(level, revision, stage):
+def check_revision(level, revision, stage, expected):
     for bit, side in sorted(set(revision) - {(bit, side) for bit in range(REVISION_BITS) for side in TIE_PIN}):
         report(level, revision[(bit, side)].getName(), f"no such revision bit ({stage})")
     complete = 0
     for bit in range(REVISION_BITS):
-        wanted = (REVISION >> bit) & 1
+        wanted = (expected >> bit) & 1
         drive_side = "high" if wanted else "low"
         present = True
         for side in ("high", "low"):
@@ -446,17 +513,19 @@ def check_revision(level, revision, stage):
                     report(level, name, f"net {net.getName()} of revision bit {bit} has more than one driver ({stage})")
             elif load_count(net):
                 report(level, name, f"used, {TIE_PIN[side]} drives {load_names(net)}, "
-                                  f"bit {bit} of 0x{REVISION:02x} is {wanted} ({stage})")
+                                  f"bit {bit} of 0x{expected:02x} is {wanted} ({stage})")
         if present:
             complete += 1
             check_revision_place(level, revision, bit, drive_side, stage)
     value = [revision_bit(revision, bit) for bit in range(REVISION_BITS)]
     if None not in value:
-        print(f"{level} {stage}: revision reads 0x{sum(bit << index for index, bit in enumerate(value)):02x}")
+        print(f"{level} {stage}: revision reads 0x{sum(bit << index for index, bit in enumerate(value)):02x}, "
+              f"0x{expected:02x} expected")
     return complete
 
 
-def check_pool(level, block, stage):
+def check_pool(level, block, stage, used=None, expected=REVISION):
+    used = used or {}
     clusters, revision, stray = collect(block)
     for inst in stray:
         report(level, inst.getName(), f"spare cell outside every cluster ({stage})")
@@ -478,11 +547,14 @@ def check_pool(level, block, stage):
     if len(clusters) != CLUSTER_COUNT[level]:
         report(level, "spare_*", f"{len(clusters)} clusters, {CLUSTER_COUNT[level]} expected ({stage})")
 
+    members = {inst.getName() for cells in clusters.values() for inst in cells.values()}
+    for name in sorted(set(used) - members):
+        report(level, name, f"listed in the ECO record but not a spare of any cluster ({stage})")
     for cluster in sorted(clusters):
-        check_cluster(level, cluster, clusters[cluster], block, stage)
+        check_cluster(level, cluster, clusters[cluster], block, stage, used)
     bits = 0
     if level == "ddbp" or revision:
-        bits = check_revision(level, revision, stage)
+        bits = check_revision(level, revision, stage, expected)
     return clusters, revision, bits
 
 
@@ -562,34 +634,38 @@ def pin_list(inst):
     return [f"{iterm.getMTerm().getName()}={net_name(iterm.getNet())}" for iterm in inst.getITerms()]
 
 
-def write_inventory(level, block, clusters, revision, source, folder):
+def write_inventory(level, block, clusters, revision, source, folder, used):
     header = f"# generated by tests/spares/spares.py from {source}\n"
     os.makedirs(folder, exist_ok=True)
 
     with open(os.path.join(folder, f"{level}_inventory.tsv"), "w") as file:
         file.write(header)
-        file.write("cluster\tcell\tmaster\tx_um\ty_um\torient\tstatus\tdont_touch\tpins\n")
+        file.write("cluster\tcell\tmaster\tx_um\ty_um\torient\tstatus\tdont_touch\tused\tpins\n")
         rows = [(cluster, inst) for cluster, cells in clusters.items() for inst in cells.values()]
         rows += [(f"spare_revision_{bit}", inst) for (bit, _), inst in revision.items()]
         for group, inst in sorted(rows, key=lambda row: (row[0], row[1].getName())):
             x, y = inst.getLocation()
             fields = [group, inst.getName(), inst.getMaster().getName(),
                       f"{microns(block, x):.3f}", f"{microns(block, y):.3f}", inst.getOrient(),
-                      inst.getPlacementStatus(), "1" if inst.isDoNotTouch() else "0"] + pin_list(inst)
+                      inst.getPlacementStatus(), "1" if inst.isDoNotTouch() else "0",
+                      "1" if inst.getName() in used else "0"] + pin_list(inst)
             file.write("\t".join(fields) + "\n")
 
     with open(os.path.join(folder, f"{level}_clusters.tsv"), "w") as file:
         file.write(header)
-        file.write("cluster\tregion\tx_um\ty_um\tcells\tflops\tstrong_drivers\n")
+        # Cells, flops and drivers are those left unused; the last column
+        # counts the used ones.
+        file.write("cluster\tregion\tx_um\ty_um\tcells\tflops\tstrong_drivers\tused\n")
         for cluster in sorted(clusters):
-            cells = clusters[cluster].values()
-            boxes = [inst.getBBox() for inst in cells]
+            members = clusters[cluster].values()
+            cells = [inst for inst in members if inst.getName() not in used]
+            boxes = [inst.getBBox() for inst in members]
             x = (min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2
             y = (min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2
             flops = sum(1 for inst in cells if inst.getMaster().getName().startswith("SDFH"))
             strong = sorted(inst.getName() for inst in cells if STRONG_DRIVER.match(inst.getMaster().getName()))
             file.write(f"{cluster}\t{region_of(cluster)}\t{microns(block, x):.3f}\t{microns(block, y):.3f}\t"
-                       f"{len(cells)}\t{flops}\t{','.join(strong) or '-'}\n")
+                       f"{len(cells)}\t{flops}\t{','.join(strong) or '-'}\t{len(members) - len(cells)}\n")
 
     if level != "ddbp":
         return
@@ -615,8 +691,16 @@ parser.add_argument("--synth", required=True, help="synthesised database")
 parser.add_argument("--placed", required=True, help="placed database, the reference for places")
 parser.add_argument("--final", required=True, help="final database")
 parser.add_argument("--out", required=True, help="folder of the inventory")
+parser.add_argument("--eco", help="record of a metal change made on the final database")
 args = parser.parse_args()
 level = args.level
+
+# The synthesised and placed databases are those of the base release; a metal
+# change alters only the final one.
+used, moved_bits = read_record(args.eco) if args.eco else ({}, {})
+final_revision = REVISION
+for bit, value in moved_bits.items():
+    final_revision = (final_revision & ~(1 << bit)) | (value << bit)
 
 
 def open_level(path, stage):
@@ -641,12 +725,15 @@ placed = snapshot(block)
 db.destroy(db)
 
 db, block = open_level(args.final, "final")
-clusters, revision, bits = check_pool(level, block, "final")
+clusters, revision, bits = check_pool(level, block, "final", used, final_revision)
 compare(level, block, placed)
-write_inventory(level, block, clusters, revision, args.final, args.out)
+write_inventory(level, block, clusters, revision, args.final, args.out, used)
 
 cells = sum(len(members) for members in clusters.values()) + len(revision)
+summary = f"{len(clusters)} clusters, {cells} cells, {bits} revision bits"
+if args.eco:
+    summary += f", {len(used)} spares used by {args.eco}, revision 0x{final_revision:02x}"
 if failures:
-    print(f"SPARES FAIL {level}: {len(failures)} failures, {len(clusters)} clusters, {cells} cells, {bits} revision bits")
+    print(f"SPARES FAIL {level}: {len(failures)} failures, {summary}")
     sys.exit(1)
-print(f"SPARES PASS {level}: {len(clusters)} clusters, {cells} cells, {bits} revision bits")
+print(f"SPARES PASS {level}: {summary}")
