@@ -262,6 +262,10 @@ Collisions
        ``BVALID`` rises at core edge W, with ``HALT`` holding headers back
      - a header beat can be accepted from edge W+2 on, as after ``ENABLE``
        is set at W
+   * - ``CTRL.HALT`` set by a write whose ``BVALID`` rises at core edge W
+       while an ``ERROR`` bit is set
+     - as for ``ENABLE`` cleared at W: a header beat can still be accepted at
+       W+1, and none from W+2 on
    * - write of 1 to a set ``ERROR`` bit and a new error of that kind at the
        same core edge, with ``HALT`` = 1
      - the bit stays set and headers stay held back
