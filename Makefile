@@ -61,6 +61,7 @@ include flow/ddbp_tile/rules.mk
 include flow/ir.mk
 include flow/integration.mk
 include flow/eco.mk
+include flow/metal.mk
 # The hand-off reads the closed databases.
 include flow/handoff.mk
 include tests/signoff/rules.mk
@@ -85,12 +86,16 @@ SIGNOFF_CORES ?= 6
 tile_place_odb := $(call results,ddbp_tile)/3_place.odb
 top_synth_netlist := $(call results,ddbp)/1_2_yosys.v
 
-.PHONY: signoff-function-ddbp signoff-function-ddbp_tile early-ddbp_tile early-ddbp
+.PHONY: signoff-function-ddbp signoff-function-ddbp_tile signoff-function-ddbp_metal early-ddbp_tile early-ddbp
 signoff-function-ddbp:
 	signoff run signoff/ddbp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp
 
 signoff-function-ddbp_tile:
 	signoff run signoff/ddbp_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_tile
+
+# Release 1.3's bench on its patched copy of the RTL
+signoff-function-ddbp_metal: metal-source
+	signoff run signoff/ddbp_metal.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_metal
 
 early-ddbp_tile: ddbp_tile-check
 	signoff run signoff/ddbp_tile.toml --early $(tile_place_odb) -j 4 --out build/signoff/early.ddbp_tile
@@ -119,7 +124,15 @@ OWN_CHECKS := check-slvt check-floorplan-targets check-banned check-spares check
 final_stages := SCAN_STAGE=6_final TOP_SCAN_STAGE=6_final \
 	TOP_SCAN_DIR=$(call closed,ddbp) CHECK_TOP_DIR=$(call closed,ddbp) XSIM_TOP_ODB=$(call closed,ddbp)/6_final.odb
 
-.PHONY: signoff signoff-ddbp_tile signoff-ddbp
+# The same checks on the top of release 1.3, changed in metal, with its own
+# sign-off run and folders, and those of the metal change itself
+METAL_OWN_CHECKS := $(OWN_CHECKS) metal-base-broken
+metal_stages := SCAN_STAGE=6_final TOP_SCAN_STAGE=6_final TOP_SCAN_DIR=$(METAL_RESULTS) \
+	CHECK_TOP_DIR=$(METAL_RESULTS) XSIM_TOP_ODB=$(METAL_RESULTS)/6_final.odb XSIM_DIR=$(METAL_DIR)/xsim \
+	SPARES_ECO=$(METAL_RECORD) IR_TOP_RUN=build/signoff/ddbp_metal \
+	FLAT_TOP_OUT=build/signoff/ddbp_metal FLAT_TIMING_DIR=$(METAL_DIR)/flat_timing
+
+.PHONY: signoff signoff-ddbp_tile signoff-ddbp signoff-ddbp_metal
 signoff-ddbp_tile: $(call results,ddbp_tile)/6_final.odb
 	$(call signoff_run,ddbp_tile)
 
@@ -128,13 +141,21 @@ signoff-ddbp_tile: $(call results,ddbp_tile)/6_final.odb
 signoff-ddbp: $(call closed,ddbp)/6_final.gds
 	$(call signoff_run,ddbp)
 
+signoff-ddbp_metal: $(METAL_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory metal-source
+	$(call signoff_run,ddbp_metal)
+
 TILE_STEPS := signoff-ddbp_tile check-macro-power sram-skew check-macro-power-broken
 
+# Release 1.3: the tile and 1.2's top are built and judged as 1.2 had them,
+# and the top changed in metal is built from 1.2's and judged with every own
+# check. The 1.2 top's sign-off runs beside the metal change.
 signoff:
 	$(MAKE) ddbp_tile-finish
 	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/levels tests/steps.sh "$(TILE_STEPS)" "ddbp-finish ddbp-eco"; \
 	levels=$$?; \
-	$(final_stages) STEPS_LOG_DIR=$(SIGNOFF_LOGS)/top tests/steps.sh "signoff-ddbp check-ir-sum check-flat-timing" "$(OWN_CHECKS)"; \
+	$(metal_stages) STEPS_LOG_DIR=$(SIGNOFF_LOGS)/top tests/steps.sh "signoff-ddbp $(METAL_OWN_CHECKS)" \
+		"metal-synth metal-cones ddbp-metal signoff-ddbp_metal check-ir-sum check-flat-timing report-setup-margin handoff pin-order"; \
 	top=$$?; \
 	[ $$levels -eq 0 ] && [ $$top -eq 0 ]
 
@@ -150,7 +171,7 @@ release:
 # the sign-off configurations read it.
 .PHONY: ci
 ci: $(KIT_DIR)/update.log
-	TILE_VIEW_STAGE=3_place tests/steps.sh "model-check signoff-function-ddbp signoff-function-ddbp_tile" "early-ddbp_tile early-ddbp ddbp-floorplan"
+	TILE_VIEW_STAGE=3_place tests/steps.sh "model-check signoff-function-ddbp signoff-function-ddbp_tile signoff-function-ddbp_metal" "early-ddbp_tile early-ddbp ddbp-floorplan"
 
 # PICTURES
 # The committed pictures in doc/images are these, scaled down for the README.

@@ -44,7 +44,7 @@ eco_checks = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(call 
 
 # level, variant, step, log name, input, output, further settings
 eco_session = $(call orfs,$(1)) FLOW_VARIANT=$(2) $(eco_settings_$(2)_$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
-	OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4' \
+	OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads $(or $(eco_threads_$(2)_$(1)),4)' \
 	ECO_DIR=$(CURDIR)/$(call eco_dir,$(1),$(2)) ECO_STEP=$(3) RUN_LOG_NAME_STEM=$(2)_$(4) \
 	ECO_INPUT=$(CURDIR)/$(5) ECO_OUTPUT=$(CURDIR)/$(6) $(7) run
 

@@ -11,22 +11,34 @@ HANDOFF_DIR := $(CURDIR)/build/handoff
 CORNERS_ALL := slow typical fast
 HANDOFF_MODES := func shift
 
-# variant: its source folder, output folder, flow settings and the tile views
-# that the top reads
+# variant: its source folder, output folder, flow settings, the tile views
+# that the top reads and the name of its targets. Release 1.3 is the top
+# changed in metal (flow/metal.mk) over 1.2's tile, in build/handoff; the
+# views of 1.2's own top stay buildable, in build/handoff/1.2.
+handoff_source_metal = $(if $(filter ddbp,$(1)),$(METAL_RESULTS),$(call closed,$(1)))
+handoff_out_metal = $(HANDOFF_DIR)/$(1)
+handoff_settings_metal =
+handoff_views_metal = $(VIEWS_DIR)
+handoff_tile_views_metal = $(TILE_VIEWS)
+handoff_target_metal = handoff
+
 handoff_source_closed = $(call closed,$(1))
-handoff_out_closed = $(HANDOFF_DIR)/$(1)
+handoff_out_closed = $(HANDOFF_DIR)/1.2/$(1)
 handoff_settings_closed =
 handoff_views_closed = $(VIEWS_DIR)
 handoff_tile_views_closed = $(TILE_VIEWS)
-HANDOFF_VARIANTS := closed
+handoff_target_closed = handoff-1.2
+HANDOFF_VARIANTS := metal closed
 
 handoff_files = $(foreach suffix,odb gds v,$(call handoff_out_$(2),$(1))/$(1).$(suffix)) \
 	$(foreach corner,$(CORNERS_ALL),$(call handoff_out_$(2),$(1))/$(1)_$(corner).spef $(call handoff_out_$(2),$(1))/$(1)_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_out_$(2),$(1))/$(1)_$(mode).sdc) \
 	$(call handoff_out_$(2),$(1))/$(1).lef
 
-.PHONY: handoff $(foreach level,$(DESIGNS),handoff-$(level))
-handoff: handoff-ddbp_tile handoff-ddbp
+.PHONY: $(foreach variant,$(HANDOFF_VARIANTS),$(handoff_target_$(variant)) \
+	$(foreach level,$(DESIGNS),$(handoff_target_$(variant))-$(level)))
+$(foreach variant,$(HANDOFF_VARIANTS),$(eval \
+$(handoff_target_$(variant)): $(foreach level,$(DESIGNS),$(handoff_target_$(variant))-$(level))))
 
 # level, variant
 define handoff_level
@@ -56,7 +68,7 @@ $(foreach level,$(DESIGNS),$(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call h
 # THE TILE
 # Its abstract and timing views are the ones that the top read.
 define handoff_tile
-handoff-ddbp_tile: $(call handoff_files,ddbp_tile,$(1))
+$(handoff_target_$(1))-ddbp_tile: $(call handoff_files,ddbp_tile,$(1))
 
 $(call handoff_out_$(1),ddbp_tile)/ddbp_tile.lef: $(handoff_views_$(1))/ddbp_tile.lef
 	mkdir -p $$(@D)
@@ -73,7 +85,7 @@ $(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_tile,$(variant))))
 # THE TOP
 # Written from its final database, one corner a session
 define handoff_top
-handoff-ddbp: $(call handoff_files,ddbp,$(1))
+$(handoff_target_$(1))-ddbp: $(call handoff_files,ddbp,$(1))
 
 top_view_rule_$(1) = $(call orfs,ddbp) $(handoff_settings_$(1)) VIEWS_DIR=$(handoff_views_$(1)) \
 	WORK_HOME=$(HANDOFF_DIR)/work/$(1)_views \

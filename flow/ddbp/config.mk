@@ -9,8 +9,10 @@ ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
 # SOURCES
 # The tiles are black boxes from their Liberty, so ddbp_tile.sv and the lane
-# files stay out.
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+# files stay out. The metal change synthesizes its patched copy of rtl/
+# (flow/metal.mk).
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/, \
 	ddbp_pkg.sv \
 	ddbp_clock_gate.sv \
 	ddbp_clock_reset.sv \

@@ -375,11 +375,32 @@ proc route_again {report round} {
   return [expr {[dict size $nets] > 0}]
 }
 
+# A metal-only change (ECO_FILL = 0) keeps every filler as it is.
 proc finish_route {} {
-  filler_placement $::env(FILL_CELLS)
+  if {![info exists ::env(ECO_FILL)] || $::env(ECO_FILL)} {
+    filler_placement $::env(FILL_CELLS)
+  }
   global_connect
   check_placement
   write_db $::env(ECO_OUTPUT)
+}
+
+# The latest arrival of a rising clock edge at a clock pin, in ps
+proc clock_rise_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set arrival [[$paths next] arrival]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    utl::error FLW 976 "no clock arrives at [get_full_name $pin]"
+  }
+  return [expr {$latest * 1e12}]
 }
 
 switch -- $step {
@@ -520,6 +541,58 @@ switch -- $step {
     }
     set file [open $::env(ECO_OUTPUT) w]
     puts $file [join $figures \t]
+    close $file
+  }
+
+  clocks {
+    # CLOCK ARRIVAL
+    # The latest rise of the core clock at each tile's clock pin, and the
+    # spread of arrivals at the registers that take or drive a port, on
+    # parasitics extracted from the database. A metal change compares them
+    # before and after its routing.
+    read_corner $::env(ECO_CORNER)
+    read_db $::env(ECO_INPUT)
+    read_timing
+    sta::worst_slack_cmd max
+    set file [open $::env(ECO_OUTPUT) w]
+    puts $file "point\tclock\tcount\tarrival_ps\tmin_ps\tmax_ps"
+    foreach pin [lsort [get_full_name [get_pins -hierarchical */clk -filter "direction == input"]]] {
+      set arrival [clock_rise_arrival [get_pins $pin]]
+      puts $file [format "%s\tclk\t1\t%.1f\t%.1f\t%.1f" $pin $arrival $arrival $arrival]
+    }
+    foreach {label ports clock} {view_inputs {view_tdata* view_tvalid view_tlast} clk
+                                  view_ready {view_tready} clk
+                                  patch_outputs {patch_tdata* patch_tvalid patch_tlast} clk
+                                  patch_ready {patch_tready} clk
+                                  lite_inputs {s_axil_a* s_axil_w* s_axil_bready s_axil_rready} lite_clk
+                                  lite_outputs {s_axil_*ready s_axil_bvalid s_axil_rvalid s_axil_rdata*} lite_clk} {
+      set inputs [get_ports -quiet $ports -filter "direction == input"]
+      set outputs [get_ports -quiet $ports -filter "direction == output"]
+      set registers {}
+      if {[llength $inputs]} {
+        lappend registers {*}[all_fanout -from $inputs -endpoints_only -only_cells -flat]
+      }
+      if {[llength $outputs]} {
+        lappend registers {*}[all_fanin -to $outputs -startpoints_only -only_cells -flat]
+      }
+      set times {}
+      foreach register [lsort -unique [get_full_name $registers]] {
+        set cell [get_cells $register]
+        if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+          continue
+        }
+        set clock_pin [get_pins -quiet $register/CLK]
+        if {[llength $clock_pin]} {
+          lappend times [clock_rise_arrival $clock_pin]
+        }
+      }
+      if {![llength $times]} {
+        utl::error FLW 975 "no port register found for $label"
+      }
+      set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times]}]
+      puts $file [format "%s\t%s\t%d\t%.1f\t%.1f\t%.1f" $label $clock [llength $times] $mean \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
     close $file
   }
 
