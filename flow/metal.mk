@@ -152,3 +152,15 @@ $(METAL_ECO)/wires.txt: $(METAL_BASE_TOP) $(METAL_RESULTS)/6_final.odb $(METAL_E
 metal-record: $(METAL_CLOCKS) $(METAL_ECO)/wires.txt
 	for file in $(METAL_CLOCKS); do echo "$$file"; cat $$file; done
 	cat $(METAL_ECO)/wires.txt
+
+# The edited nets' slew, span and endpoint slack at SS and FF
+METAL_NET_REPORTS := $(foreach corner,slow fast,$(METAL_ECO)/nets_$(corner).tsv)
+
+$(foreach corner,slow fast,$(eval \
+$(METAL_ECO)/nets_$(corner).tsv: $(METAL_RESULTS)/6_1_fill.odb $(METAL_ECO)/6_1_fill.spef flow/ddbp/metal_report.tcl ; \
+	$$(call orfs,ddbp) FLOW_VARIANT=metal RUN_SCRIPT=$(CURDIR)/flow/ddbp/metal_report.tcl \
+		OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4' RUN_LOG_NAME_STEM=metal_6_nets_$(corner) \
+		ECO_INPUT=$(CURDIR)/$$< ECO_OUTPUT=$(CURDIR)/$$@ ECO_CORNER=$(corner) ECO_SPEF=$(CURDIR)/$(METAL_ECO)/6_1_fill.spef \
+		ECO_SDC=$(CURDIR)/constraints/ddbp_func.sdc METAL_NETS=$(CURDIR)/$(METAL_ECO)/metal_nets.txt run))
+
+metal-record: $(METAL_NET_REPORTS)

@@ -556,34 +556,24 @@ switch -- $step {
     sta::worst_slack_cmd max
     set file [open $::env(ECO_OUTPUT) w]
     puts $file "point\tclock\tcount\tarrival_ps\tmin_ps\tmax_ps"
-    foreach pin [lsort [get_full_name [get_pins -hierarchical */clk -filter "direction == input"]]] {
+    set tile_pins [lsort [lmap pin [get_pins -hierarchical */clk -filter "direction == input"] { get_full_name $pin }]]
+    foreach pin $tile_pins {
       set arrival [clock_rise_arrival [get_pins $pin]]
       puts $file [format "%s\tclk\t1\t%.1f\t%.1f\t%.1f" $pin $arrival $arrival $arrival]
     }
-    foreach {label ports clock} {view_inputs {view_tdata* view_tvalid view_tlast} clk
-                                  view_ready {view_tready} clk
-                                  patch_outputs {patch_tdata* patch_tvalid patch_tlast} clk
-                                  patch_ready {patch_tready} clk
-                                  lite_inputs {s_axil_a* s_axil_w* s_axil_bready s_axil_rready} lite_clk
-                                  lite_outputs {s_axil_*ready s_axil_bvalid s_axil_rvalid s_axil_rdata*} lite_clk} {
-      set inputs [get_ports -quiet $ports -filter "direction == input"]
-      set outputs [get_ports -quiet $ports -filter "direction == output"]
-      set registers {}
-      if {[llength $inputs]} {
-        lappend registers {*}[all_fanout -from $inputs -endpoints_only -only_cells -flat]
-      }
-      if {[llength $outputs]} {
-        lappend registers {*}[all_fanin -to $outputs -startpoints_only -only_cells -flat]
-      }
+    # The port registers of each interface, by their RTL names
+    foreach {label patterns clock} {view_inputs {u_intake.bc_data* u_intake.beat_last*} clk
+                                     view_ready {u_intake.view_tready*} clk
+                                     patch_outputs {u_drain.patch_t*} clk
+                                     lite_inputs {u_axil.write_word* u_axil.write_bits* u_axil.write_low_byte* u_axil.read_word*} lite_clk
+                                     lite_outputs {u_axil.s_axil_*} lite_clk} {
       set times {}
-      foreach register [lsort -unique [get_full_name $registers]] {
-        set cell [get_cells $register]
-        if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
-          continue
-        }
-        set clock_pin [get_pins -quiet $register/CLK]
-        if {[llength $clock_pin]} {
-          lappend times [clock_rise_arrival $clock_pin]
+      foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+          if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lappend times [clock_rise_arrival [get_pins [$inst getName]/CLK]]
+            break
+          }
         }
       }
       if {![llength $times]} {

@@ -94,7 +94,7 @@ def main():
     lines.append("other nets: " + (", ".join(item[0] for item in groups["other"]) or "none"))
     missing = sorted(name for name in edited if name not in after)
     if missing:
-        lines.append("edited nets not in the result: " + ", ".join(missing))
+        lines.append("edited nets that the change removed: " + ", ".join(missing))
     with open(arguments.out, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines[:40]))
