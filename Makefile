@@ -126,7 +126,7 @@ final_stages := SCAN_STAGE=6_final TOP_SCAN_STAGE=6_final \
 
 # The same checks on the top of release 1.3, changed in metal, with its own
 # sign-off run and folders, and those of the metal change itself
-METAL_OWN_CHECKS := $(OWN_CHECKS) metal-base-broken
+METAL_OWN_CHECKS := $(OWN_CHECKS) metal-base-broken metal-record
 metal_stages := SCAN_STAGE=6_final TOP_SCAN_STAGE=6_final TOP_SCAN_DIR=$(METAL_RESULTS) \
 	CHECK_TOP_DIR=$(METAL_RESULTS) XSIM_TOP_ODB=$(METAL_RESULTS)/6_final.odb XSIM_DIR=$(METAL_DIR)/xsim \
 	SPARES_ECO=$(METAL_RECORD) IR_TOP_RUN=build/signoff/ddbp_metal \
