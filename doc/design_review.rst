@@ -434,9 +434,12 @@ where that run has not been made yet.
        ``build/``. The base is this checkout's own 1.2 build, compared by
        SHA-1 with the release record of 1.2. The metal change has its own
        configuration ``ddbp_metal``, whose design file names the copy
-     - not yet run: ``signoff run --only lock,design,bench`` on both top
-       configurations in CI, and the base check in the release run, seen
-       to fail on a changed database (``make metal-base-broken``)
+     - ``signoff run --only lock,design,bench`` on both top
+       configurations in ``make ci`` (passed in a CI rehearsal of the first
+       build's commit), and the base check, which passed on the first
+       build of 1.3 and failed on a copy of the top with one byte changed
+       (``make metal-base-broken``, runs/release-1.3-build.rst). The
+       release run has not been made
    * - M2
      - ``CTRL`` is held on ``lite_clk`` and reset by ``s_axil_aresetn``,
        and a core reset keeps it. With ``HALT`` reset by ``rst_n``, firmware
@@ -447,10 +450,10 @@ where that run has not been made yet.
      - ``HALT`` is a ``clk`` spare flop that loads only at lite edges, with
        ``ENABLE``'s load condition and ``lite_reset_n`` in its D logic, so
        it follows every ``CTRL`` rule
-     - not yet run: bench runs ``reset_core`` (0x5 kept through a core
-       reset at every offset near a ``CTRL`` write, then an ``EARLY`` view
-       holds the next header) and ``reset_lite`` (0x1 after a lite reset
-       with ``HALT`` set)
+     - bench runs ``reset_core`` (0x5 kept through a core reset at each
+       offset from -3 to +3 edges around a ``CTRL`` write, then an ``EARLY``
+       view holds the next header) and ``reset_lite`` (0x1 after a lite
+       reset with ``HALT`` set), on the patched copy (first build of 1.3)
    * - M3
      - The ``axil`` run writes 0xfffffffc and 0xfffffffd to ``CTRL`` and
        expects 0x0 and 0x1, and the testbench's register model gives
@@ -461,9 +464,10 @@ where that run has not been made yet.
      - the test patch changes those expectations to 0x4 and 0x5, carries
        ``HALT`` in the register model and puts the ``HALT`` cases in the
        existing runs, which are timed against 40 s
-     - not yet run: 1.2's bench with only the ``ID`` change fails on the
-       patched RTL at that check, and the patched bench passes all twelve
-       runs on the patched RTL and fails on 1.2's
+     - 1.2's bench with only the ``ID`` change fails on the patched RTL at
+       the read of that check, and the patched bench passes all twelve runs
+       on the patched RTL in 7.3 s and fails 6 of 15 items on 1.2's (first
+       build of 1.3)
    * - M4
      - ``LAST_VIEW`` loads only when a view starts, and a view dropped for
        ``EARLY``, ``MISSING`` or ``HEADER`` never starts. With views 10, 11
@@ -476,8 +480,10 @@ where that run has not been made yet.
        after ``LAST_VIEW``, that beats discarded after a missing TLAST are
        not counted, and that ``LAST_VIEW`` names a ``FIRST_OPEN`` view once
        it has started
-     - not yet run: bench run ``malformed`` under ``HALT`` (views 10, 11
-       and 12, and a ``FIRST_OPEN`` case read at once and after the drain)
+     - bench run ``malformed`` under ``HALT``: views 10, 11 and 12 give
+       ``LAST_VIEW`` 10 and ``DROPPED`` up by 1 with 12 held, and a
+       ``FIRST_OPEN`` case is read at once and after the drain (first build
+       of 1.3)
    * - M5
      - ``detailed_route`` can move untouched wires and clock trunks.
        ``frozen`` compares the clock tree's cells, places and sinks, not its
@@ -490,8 +496,10 @@ where that run has not been made yet.
        nets, every layer whose wiring changed, and the clock arrival at the
        tile clock pins and port registers before and after. Sign-off's clock
        and hold checks judge the result
-     - not yet run: the before-and-after table in the metal change's run
-       record
+     - the before-and-after table of the first build of 1.3
+       (runs/release-1.3-build.rst): 12 nets that the change did not edit
+       were rerouted, four of them clock nets, and the clock arrivals at
+       the tile pins and port registers moved by 0.2 ps at most
 
 Findings of this work
 ---------------------

@@ -354,11 +354,57 @@ clusters and the 16 revision tie cells, 510 in all in 64.4 um2. The spare
 flops are in the scan chains and on the ungated clock tree, so a change that
 uses one changes neither.
 
+Release 1.3 uses 17 spares of the register file's two clusters for
+``CTRL.HALT`` and moves revision bits 0 and 1 to their other tie cells
+(doc/spec.rst, Metal change of release 1.3). The pool left for a later
+change, by region, without the tie cells, from ``make check-spares`` on the
+metal change's first build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top region
+     - clusters
+     - spare cells left
+     - of them flops
+   * - intake
+     - 3
+     - 72
+     - 9
+   * - register file
+     - 2
+     - 31 (``spare_regfile_0`` 12, ``spare_regfile_1`` 19)
+     - 5
+   * - geometry
+     - 5
+     - 120
+     - 15
+   * - sequencer
+     - 1
+     - 24
+     - 3
+   * - drain
+     - 5
+     - 120
+     - 15
+   * - arms
+     - 3
+     - 72
+     - 9
+   * - top, all
+     - 19
+     - 439
+     - 56
+
+The tile's pool is unchanged: 240 spare cells and 30 flops in each tile.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level, on the updated kit, into
-``build/handoff/LEVEL``, where ``LEVEL`` is ``ddbp`` or ``ddbp_tile``. The
+``make handoff`` writes the views of each level of release 1.3, on the
+updated kit, into ``build/handoff/LEVEL``, where ``LEVEL`` is ``ddbp`` or
+``ddbp_tile``: the tile of 1.2 and the top changed in metal. ``make
+handoff-1.2`` writes those of release 1.2 into ``build/handoff/1.2/LEVEL``. The
 tile's abstract and timing views are those that the top was built with. The top's are written from its final
 database, one corner a session, with the tiles as their own views.
 

@@ -354,6 +354,33 @@ a missing TLAST, and the first view of the next patch is discarded with the
 beats that follow, the two patches still leave separately, each with the
 views that were not dropped.
 
+From release 1.3, ``CTRL.HALT`` lets firmware stop the stream at the first
+error, because by the time it reads ``ERROR`` it has usually fed further
+views into the block. While ``HALT`` is 1 and any ``ERROR`` bit is set, the
+intake accepts no header beat, exactly as when ``ENABLE`` is 0. A view whose
+header was taken is received to its end and handled as above, and so are
+the beats discarded after a missing TLAST.
+
+* The intake keeps ``view_tready`` low for two edges after a TLAST and sets
+  ``EARLY`` or ``MISSING`` at the first, and ``HEADER`` is known four edges
+  after beat 2, so a view that raises either of the three holds back the
+  header that follows it. The failing view is then the first one sent after
+  the view in ``LAST_VIEW``, and ``DROPPED`` has counted it. Discarded beats
+  are not a view and are not counted.
+* ``FIRST_OPEN`` is set while the flagged view waits for the open patch to
+  drain, so ``LAST_VIEW`` still names the view before it. It names the
+  flagged view once that view has started.
+* Writing 1 to every set ``ERROR`` bit, or writing ``HALT`` = 0, lets
+  headers in again with ``ENABLE``'s timing. A new error at the clearing edge
+  keeps its bit, and with it the hold.
+
+``HALT`` is held on ``clk`` in a flop without a reset, because every spare
+flop is on the ungated clock and has no reset pin. It loads only at a core
+edge that is also a lite edge, from ``lite_reset_n`` and the ``CTRL`` write
+as ``ENABLE`` does, so it behaves as a ``CTRL`` bit on ``lite_clk``: the lite
+reset clears it and a core reset keeps it. With ``HALT`` = 0 the block
+behaves bit for bit as release 1.2.
+
 Clocks
 ------
 
@@ -796,6 +823,51 @@ on a pin other than those above, on a revision bit that lacks either tie
 cell, and on a revision cell more than 5 um from the read-path cell that its
 bit feeds. It is part of ``make signoff``.
 
+Metal change of release 1.3
+---------------------------
+
+Release 1.3 makes ``CTRL.HALT`` and revision 0x02 with spares and routing
+alone, on the final top of release 1.2. The tile, the pins, the outline,
+every placed cell and filler and the power grid are those of 1.2.
+
+* The RTL and testbench changes are patches in ``eco/`` that make applies to
+  a copy under ``build/metal/source``, so ``rtl/``, ``tb/`` and the 1.2
+  configurations still build and judge 1.2. The copy is synthesized by the
+  top's own flow, and ``make metal-cones`` lists the registers whose next
+  state differs from 1.2's netlist (eco/ddbp_metal_cones.tsv): the read data
+  bits 0 to 2, ``view_tready``, and the new ``HALT`` with a cone of 14 cells.
+* The change starts only from databases equal by SHA-1 to those of 1.2's
+  release run (runs/release-1.2.rst).
+* eco/ddbp_metal.eco is the change as a gate-level netlist over named spares,
+  one gate a line, and the record that ``make check-spares`` reads. The
+  metal stage (flow/ddbp/metal.tcl) applies it and routes the nets whose
+  pins changed again, with every other wire kept where the router allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cluster
+     - spares
+   * - next state of ``HALT`` and its flop
+     - ``spare_regfile_0``
+     - 3 inverters, NOR2, OAI22, AOI22 and an SDFHx1
+   * - ``CTRL[2]`` in the read data
+     - ``spare_regfile_0``
+     - NOR2 (two), NAND2, AND2 and OR2
+   * - header hold in front of the intake's enable
+     - ``spare_regfile_1``
+     - NAND2 (two), NOR2 (two) and OR2
+   * - revision 0x02
+     - ``spare_revision_0`` and ``_1``
+     - bit 0 moves to its TIELO and bit 1 to its TIEHI
+
+The header hold gates the intake's copy of ``ENABLE`` where it leaves the
+register file, about 20 um from the intake's first cell that reads it, so no
+hop of the change is longer than about 25 um and no strong driver is used.
+The change uses 17 of the top's 456 spare gates and flops (19 clusters of
+24) and leaves 439, 56 of them flops.
+
 RTL freeze
 ----------
 
@@ -818,3 +890,9 @@ The review of the release's plan asked for it, because a metal fix must be
 able to change the revision that software reads. ``ID`` still reads
 0x0DDB0001, and the function, the throughput and the tile's pins are those
 of release 1.1.
+
+Release 1.3 adds ``CTRL.HALT`` and makes the revision 0x02, as patches in
+``eco/`` that are made in metal alone (Metal change of release 1.3). The
+review of the release's plan gave its reasons: firmware that finds an error
+has usually fed further views into the block, and the spare pool of 1.2 had
+not yet been shown to take a change. ``rtl/`` itself is unchanged.
