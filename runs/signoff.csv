@@ -12,6 +12,19 @@ ddbp,setup_slack_ns,0
 ddbp,synth_cells,10318
 ddbp,timed_endpoints,11012
 ddbp,wire_length_um,336581
+ddbp_metal,bench_view_cycles,1042
+ddbp_metal,cell_area_um2,1989.82
+ddbp_metal,core_area_um2,126620
+ddbp_metal,die_area_um2,127449
+ddbp_metal,excepted_endpoints,0
+ddbp_metal,exceptions,4
+ddbp_metal,hold_slack_ns,0.012016
+ddbp_metal,period_ns,1.111
+ddbp_metal,power_mw,394.09
+ddbp_metal,setup_slack_ns,0
+ddbp_metal,synth_cells,10346
+ddbp_metal,timed_endpoints,11014
+ddbp_metal,wire_length_um,336741
 ddbp_tile,bench_view_cycles,1042
 ddbp_tile,cell_area_um2,3390.93
 ddbp_tile,core_area_um2,8088.98
