@@ -180,8 +180,9 @@ ci: $(KIT_DIR)/update.log
 # databases.
 final_image = build/$(1)/reports/asap7/$(1)/$(notdir $(call closed,$(1)))/final_all.webp.png
 
-doc-images: ddbp_tile-image ddbp-picture
+doc-images: ddbp_tile-image ddbp-picture metal-picture
 	convert build/ddbp_tile/ddbp_tile_place.png -resize 400x -colors 64 doc/images/ddbp_tile_place.png
 	convert build/ddbp/ddbp_place_cells.png -resize 600x -colors 64 doc/images/ddbp_place.png
 	convert $(call final_image,ddbp_tile) -resize 400x -colors 64 doc/images/ddbp_tile_route.png
 	convert $(call final_image,ddbp) -resize 600x -colors 64 doc/images/ddbp_route.png
+	convert $(METAL_DIR)/metal_change.png -resize 450x -colors 64 doc/images/ddbp_metal.png

@@ -164,3 +164,11 @@ $(METAL_ECO)/nets_$(corner).tsv: $(METAL_RESULTS)/6_1_fill.odb $(METAL_ECO)/6_1_
 		ECO_SDC=$(CURDIR)/constraints/ddbp_func.sdc METAL_NETS=$(CURDIR)/$(METAL_ECO)/metal_nets.txt run))
 
 metal-record: $(METAL_NET_REPORTS)
+
+# PICTURE
+# The register file's corner after the change, for the README
+.PHONY: metal-picture
+metal-picture: $(METAL_RESULTS)/6_final.odb $(METAL_ECO)/edit.odb
+	ODB_FILE=$(METAL_RESULTS)/6_final.odb IMAGE_FILE=$(METAL_DIR)/metal_change.png \
+		METAL_NETS=$(METAL_ECO)/metal_nets.txt METAL_RECORD=$(METAL_RECORD) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -exit -no_init -threads 4 flow/ddbp/metal_picture.tcl

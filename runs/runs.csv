@@ -41,3 +41,4 @@ top-1.2-first,6a25a40,ddbp,6_final,0.0,,-19.2,0,0,14055,1966.2,release-1.2-build
 top-1.2-first-eco,6a25a40,ddbp,eco 6_final (hold margin 12),0.0,,12.0,0,0,14272,1989.8,release-1.2-build.rst
 release-1.2-tile,d85c6ea,ddbp_tile,6_final,37.5,0,6.1,0,0,25028,3390.9,release-1.2.rst
 release-1.2-top,d85c6ea,ddbp,eco 6_final,0.0,,12.0,0,0,14272,1989.8,release-1.2.rst
+top-1.3-first-metal,4aa8db5,ddbp,metal 6_final,0.0,,12.0,0,0,14272,1989.8,release-1.3-build.rst
