@@ -101,7 +101,9 @@ $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc &: $(METAL_ECO)/rout
 $(METAL_ECO)/6_1_fill.spef: $(METAL_RESULTS)/6_1_fill.odb
 	$(call eco_session,ddbp,metal,extract,3_extract,$<,$@)
 
-$(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.gds &: $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc
+# The final report also writes the netlist and parasitics that the hand-off
+# copies.
+$(addprefix $(METAL_RESULTS)/6_final.,odb gds v spef) &: $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc
 	$(call orfs,ddbp) FLOW_VARIANT=metal $(eco_settings_metal_ddbp) do-6_report do-gds
 
 # Functional mode only, as in the closing ECO: shift is left to sign-off.
