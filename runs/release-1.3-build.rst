@@ -89,6 +89,14 @@ The router's first pass covers the whole top however few nets change: 23
 minutes of the first run's 47 went to it. No violation was left, so the
 second routing step only wrote the result, and no filler was placed.
 
+The edit and the 8-thread route were run a second time into another folder
+afterwards, from the same inputs: both databases came out byte for byte
+equal to the first (SHA-1 a2194b3 of ``edit.odb``, 319828a of
+``route.odb``), and the router logged the same counts in every pass. The
+final database, ``metal/6_final.odb``, equals ``route.odb`` byte for byte
+(SHA-1 319828a), since no violation was left to route again and no fill
+was placed.
+
 Timing of the routed change at each corner (flow/lib/eco.tcl, CHECK), and
 the same check on 1.2's top:
 
