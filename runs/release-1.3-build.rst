@@ -34,6 +34,19 @@ caught 28 of 30, and 20 of 20 in control logic. Every mutant that fell in
 the changed files was caught, and the two survivors are those of 1.2 (top
 2 and 28, runs/mutant-survivors.rst).
 
+The first version of the test patch left the ``random`` runs with 12 and
+11 views (seeds 3 and 4) where 1.2's bench applied 16, because its HALT
+spells hold queued beats that a random core reset then flushes. After this
+build's sign-off the runs were lengthened from 24 to 36 traffic items,
+which gives 21 and 20 views. The bench, coverage and mutants passed on that
+patch (``--only bench,coverage,mutants`` on a scratch copy of the
+configuration: 15 of 15 items, 99.705% of lines and 98.333% of branches, 28
+of 30 and 20 of 20 mutants), and the twelve runs took 7.3 s. The sign-off
+run below used the first version. An ERROR clear inside the random runs was
+not added: the bench's model sets ``FIRST_OPEN`` up to 982 cycles before
+the RTL, which sets it when the sequencer takes the item, so it cannot
+predict the outcome of a clear exactly.
+
 The patched copy went through the top's own synthesis in 40 s: 10,354
 cells against 10,326 for 1.2's RTL. ``make metal-cones`` found five
 registers whose next state differs (eco/ddbp_metal_cones.tsv): read data
@@ -276,6 +289,11 @@ first build, whose GDS the top holds. ``antenna`` has no rules in the kit.
 
 One of the two more timed endpoints is the D pin of ``HALT``'s flop,
 which 1.2 tied low; the other was not looked up.
+
+The same database was then judged once more with the release bars
+(``make signoff-ddbp_metal SIGNOFF_MODE=--release SIGNOFF_CORES=4``, 86
+min on 4 cores): ``PASS  record       15 of 15 items passed`` and
+``SIGNOFF PASS ddbp_metal: 32 passed; not applicable: antenna, rebuilt``.
 
 Own checks
 ----------
