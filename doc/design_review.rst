@@ -380,8 +380,13 @@ run that covers each. All of them ran on the first build of 1.2
        hops, and the specification states that an x1 cell drives only about
        60 um within 304 ps at SS
      - the inventory lists each cluster's drivers (build/spares, first
-       build of 1.2). The first metal change's sign-off, still to come,
-       shows the slew on its hops
+       build of 1.2). The first metal change (1.3) gives the slew and
+       length of each of its hops in ``make metal-record``
+       (build/ddbp/metal/nets_slow.tsv): its longest, ``header_enable_n``,
+       spans 22.4 um with 31.2 ps of slew at SS, its worst slew is 209.0 ps
+       on a net of 16 loads, and sign-off's ``electrical`` passed at
+       262.2 ps (runs/release-1.3-build.rst and runs/release-1.3.rst). No
+       hop of it was long enough to try a strong driver
    * - S5
      - The mix named XOR2 and XNOR2 at x1, which the kit update bans, and
        BUFx1, AND2x1, OR2x1 and x2 AOI and OAI cells, which the kit does not
@@ -408,8 +413,10 @@ edge keeps the hold. The change needs about five gates for the ready term,
 five or six for the next state of ``HALT``, two or three in the read path
 and one SDFHx1, and the register file has 10 clusters (240 cells, 30 flops)
 within 100 um. The rows below were written before the patches and flow of
-the change. The last column names the run that covers each, and says so
-where that run has not been made yet.
+the change. The last column names the run that covers each: the first
+build of 1.3 (runs/release-1.3-build.rst), and its release run
+(runs/release-1.3.rst), which ran every one of those checks again in one
+``make release`` and whose final databases equal the first build's.
 
 .. list-table::
    :header-rows: 1
@@ -437,9 +444,9 @@ where that run has not been made yet.
      - ``signoff run --only lock,design,bench`` on both top
        configurations in ``make ci`` (passed in a CI rehearsal of the first
        build's commit), and the base check, which passed on the first
-       build of 1.3 and failed on a copy of the top with one byte changed
-       (``make metal-base-broken``, runs/release-1.3-build.rst). The
-       release run has not been made
+       build of 1.3 and in its release run and failed on a copy of the top
+       with one byte changed (``make metal-base-broken``,
+       runs/release-1.3-build.rst and runs/release-1.3.rst)
    * - M2
      - ``CTRL`` is held on ``lite_clk`` and reset by ``s_axil_aresetn``,
        and a core reset keeps it. With ``HALT`` reset by ``rst_n``, firmware
@@ -453,7 +460,8 @@ where that run has not been made yet.
      - bench runs ``reset_core`` (0x5 kept through a core reset at each
        offset from -3 to +3 edges around a ``CTRL`` write, then an ``EARLY``
        view holds the next header) and ``reset_lite`` (0x1 after a lite
-       reset with ``HALT`` set), on the patched copy (first build of 1.3)
+       reset with ``HALT`` set), on the patched copy (first build and
+       release run of 1.3)
    * - M3
      - The ``axil`` run writes 0xfffffffc and 0xfffffffd to ``CTRL`` and
        expects 0x0 and 0x1, and the testbench's register model gives
@@ -467,7 +475,7 @@ where that run has not been made yet.
      - 1.2's bench with only the ``ID`` change fails on the patched RTL at
        the read of that check, and the patched bench passes all twelve runs
        on the patched RTL in 7.3 s and fails 6 of 15 items on 1.2's (first
-       build of 1.3)
+       build of 1.3; the release run's bench passed its 15 items again)
    * - M4
      - ``LAST_VIEW`` loads only when a view starts, and a view dropped for
        ``EARLY``, ``MISSING`` or ``HEADER`` never starts. With views 10, 11
@@ -483,7 +491,7 @@ where that run has not been made yet.
      - bench run ``malformed`` under ``HALT``: views 10, 11 and 12 give
        ``LAST_VIEW`` 10 and ``DROPPED`` up by 1 with 12 held, and a
        ``FIRST_OPEN`` case is read at once and after the drain (first build
-       of 1.3)
+       and release run of 1.3)
    * - M5
      - ``detailed_route`` can move untouched wires and clock trunks.
        ``frozen`` compares the clock tree's cells, places and sinks, not its
@@ -497,9 +505,11 @@ where that run has not been made yet.
        tile clock pins and port registers before and after. Sign-off's clock
        and hold checks judge the result
      - the before-and-after table of the first build of 1.3
-       (runs/release-1.3-build.rst): 12 nets that the change did not edit
-       were rerouted, four of them clock nets, and the clock arrivals at
-       the tile pins and port registers moved by 0.2 ps at most
+       (runs/release-1.3-build.rst), which ``make metal-record`` in the
+       release run (runs/release-1.3.rst) gave again: 12 nets that the
+       change did not edit were rerouted, four of them clock nets, and the
+       clock arrivals at the tile pins and port registers moved by 0.2 ps
+       at most
 
 Findings of this work
 ---------------------

@@ -358,7 +358,12 @@ Release 1.3 uses 17 spares of the register file's two clusters for
 ``CTRL.HALT`` and moves revision bits 0 and 1 to their other tie cells
 (doc/spec.rst, Metal change of release 1.3). The pool left for a later
 change, by region, without the tie cells, from ``make check-spares`` on the
-metal change's first build:
+metal change's first build (its release run's database is the same, byte
+for byte, runs/release-1.3.rst). ``make check-spare-reach`` counts what is
+left within 100 um of each unit's registers, clusters of other regions
+included: register file 223 cells and 29 flops, intake 355 and 45,
+geometry 319 and 41, sequencer 295 and 38, drain 295 and 38 (release run
+of 1.3).
 
 .. list-table::
    :header-rows: 1

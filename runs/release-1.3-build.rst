@@ -329,7 +329,13 @@ metal change's folders (the variables of ``metal_stages`` in the Makefile):
   the three broken records.
 * ``check-spare-reach`` on the pool that is left: ``PASS regfile: ... 10
   clusters within 100 um, 223 spare cells and 29 flops`` (240 and 30 in
-  1.2), every other unit as in 1.2.
+  1.2). The other units lost reach too, since the two register file
+  clusters lie within 100 um of them: intake 355 cells and 45 flops,
+  geometry 319 and 41, sequencer 295 and 38, drain 295 and 38 (1.2: 360,
+  336, 312 and 312 cells). An earlier version of this record said that
+  they kept 1.2's figures; those given here are from the release run's
+  check (runs/release-1.3.rst), whose database equals this build's byte for
+  byte.
 * Scan shift: ``32 chains of 892 to 894 flops, tile chains 833 833 833 832,
   8231 bits checked, 0 wrong``, the chains of 1.2 with ``HALT``'s flop in
   its chain.

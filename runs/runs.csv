@@ -42,3 +42,6 @@ top-1.2-first-eco,6a25a40,ddbp,eco 6_final (hold margin 12),0.0,,12.0,0,0,14272,
 release-1.2-tile,d85c6ea,ddbp_tile,6_final,37.5,0,6.1,0,0,25028,3390.9,release-1.2.rst
 release-1.2-top,d85c6ea,ddbp,eco 6_final,0.0,,12.0,0,0,14272,1989.8,release-1.2.rst
 top-1.3-first-metal,4aa8db5,ddbp,metal 6_final,0.0,,12.0,0,0,14272,1989.8,release-1.3-build.rst
+release-1.3-tile,2e7155a,ddbp_tile,6_final,37.5,0,6.1,0,0,25028,3390.9,release-1.3.rst
+release-1.3-top-base,2e7155a,ddbp,eco 6_final,0.0,,12.0,0,0,14272,1989.8,release-1.3.rst
+release-1.3-top-metal,2e7155a,ddbp,metal 6_final,0.0,,12.0,0,0,14272,1989.8,release-1.3.rst
