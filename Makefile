@@ -23,7 +23,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = build/$(1)/results/asap7/$(1)/$(or $(FLOW_VARIANT),base)
 # The closed database of each level: the tile as routed, the top after its
 # closing ECO (flow/eco.mk)
-closed = build/$(1)/results/asap7/$(1)/$(if $(filter ddbp,$(1)),eco,base)
+closed = build/$(1)/results/asap7/$(1)/$(if $(filter ddbp ddbp_1g,$(1)),eco,base)
 
 .PHONY: all $(DESIGNS)
 all: $(DESIGNS)
@@ -38,7 +38,7 @@ $(1)-synth $(1)-floorplan $(1)-place: $(KIT_DIR)/update.log
 # The ORFS run target pipes through tee: pipefail keeps the script's exit status.
 # The top's outline, pin and strap checks stop its own floorplan stage instead.
 $(1)-check: $(1)-place
-	$(if $(filter ddbp_tile,$(1)),$$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
+	$(if $(filter ddbp_tile%,$(1)),$$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/tests/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
 		OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4' run,true)
 
 $(1)-image: $(1)-place
@@ -62,6 +62,7 @@ include flow/ir.mk
 include flow/integration.mk
 include flow/eco.mk
 include flow/metal.mk
+include flow/grade.mk
 # The hand-off reads the closed databases.
 include flow/handoff.mk
 include tests/signoff/rules.mk
@@ -132,7 +133,7 @@ metal_stages := SCAN_STAGE=6_final TOP_SCAN_STAGE=6_final TOP_SCAN_DIR=$(METAL_R
 	SPARES_ECO=$(METAL_RECORD) IR_TOP_RUN=build/signoff/ddbp_metal \
 	FLAT_TOP_OUT=build/signoff/ddbp_metal FLAT_TIMING_DIR=$(METAL_DIR)/flat_timing
 
-.PHONY: signoff signoff-ddbp_tile signoff-ddbp signoff-ddbp_metal
+.PHONY: signoff signoff-1.3 signoff-ddbp_tile signoff-ddbp signoff-ddbp_metal
 signoff-ddbp_tile: $(call results,ddbp_tile)/6_final.odb
 	$(call signoff_run,ddbp_tile)
 
@@ -147,10 +148,14 @@ signoff-ddbp_metal: $(METAL_RESULTS)/6_final.gds
 
 TILE_STEPS := signoff-ddbp_tile check-macro-power sram-skew check-macro-power-broken
 
-# Release 1.3: the tile and 1.2's top are built and judged as 1.2 had them,
-# and the top changed in metal is built from 1.2's and judged with every own
-# check. The 1.2 top's sign-off runs beside the metal change.
-signoff:
+# Release 1.4 is the 1 GHz grade (flow/grade.mk).
+signoff: signoff-1g
+
+# Release 1.3, the 900 MHz grade: the tile and 1.2's top are built and judged
+# as 1.2 had them, and the top changed in metal is built from 1.2's and
+# judged with every own check. The 1.2 top's sign-off runs beside the metal
+# change.
+signoff-1.3:
 	$(MAKE) ddbp_tile-finish
 	STEPS_LOG_DIR=$(SIGNOFF_LOGS)/levels tests/steps.sh "$(TILE_STEPS)" "ddbp-finish ddbp-eco"; \
 	levels=$$?; \
@@ -159,19 +164,27 @@ signoff:
 	top=$$?; \
 	[ $$levels -eq 0 ] && [ $$top -eq 0 ]
 
-# Release: the same run with the release bars.
-.PHONY: release
+# Release: the same runs with the release bars. The release of 1.4 does not
+# build the 900 MHz levels, whose release stands on 1.3's run.
+.PHONY: release release-1.3
 release:
-	$(MAKE) signoff SIGNOFF_MODE=--release
+	$(MAKE) signoff-1g SIGNOFF_MODE=--release
+
+release-1.3:
+	$(MAKE) signoff-1.3 SIGNOFF_MODE=--release
 
 # CI
-# Function checks and the flow run side by side, about fourteen cores in all.
+# Function checks and the flow run side by side, about fourteen cores in all,
+# and the same for the 1 GHz grade.
 # The top is placed against the views of the placed tile, so that CI does not
 # route the tile. The updated kit is written first, since both the flow and
 # the sign-off configurations read it.
 .PHONY: ci
 ci: $(KIT_DIR)/update.log
-	TILE_VIEW_STAGE=3_place tests/steps.sh "model-check signoff-function-ddbp signoff-function-ddbp_tile signoff-function-ddbp_metal" "early-ddbp_tile early-ddbp ddbp-floorplan"
+	TILE_VIEW_STAGE=3_place GRADE_VIEW_STAGE=3_place tests/steps.sh \
+		"model-check signoff-function-ddbp signoff-function-ddbp_tile signoff-function-ddbp_metal check-stage-inputs check-stage-inputs-broken" \
+		"early-ddbp_tile early-ddbp ddbp-floorplan" \
+		"signoff-function-ddbp_tile_1g signoff-function-ddbp_1g early-ddbp_tile_1g early-ddbp_1g"
 
 # PICTURES
 # The committed pictures in doc/images are these, scaled down for the README.

@@ -3,7 +3,7 @@
 # lengths that the stitching step logged. SCAN_TILE_ODB and SCAN_TILE_LOG can
 # name a tile built elsewhere.
 SCAN_STAGE ?= 4_cts
-SCAN_DIR := build/scan_shift
+SCAN_DIR ?= build/scan_shift
 SCAN_TILE_ODB ?= $(call results,ddbp_tile)/$(SCAN_STAGE).odb
 SCAN_TILE_LOG ?= build/ddbp_tile/logs/asap7/ddbp_tile/$(or $(FLOW_VARIANT),base)/3_3_place_gp.log
 scan_netlist := $(SCAN_DIR)/ddbp_tile_$(SCAN_STAGE).v
@@ -41,8 +41,9 @@ ddbp_tile-scan-shift-broken: $(scan_netlist) $(SCAN_DIR)/cells.v
 # one tile chain.
 TOP_SCAN_STAGE ?= 3_place
 TOP_SCAN_DIR ?= $(call results,ddbp)
+TOP_SCAN_LOG ?= build/ddbp/logs/asap7/ddbp/$(or $(FLOW_VARIANT),base)/3_3_place_gp.log
 top_scan_netlist := $(SCAN_DIR)/ddbp_$(notdir $(TOP_SCAN_DIR))_$(TOP_SCAN_STAGE).v
-top_scan_lengths = $(call chain_lengths,top_length,0960,build/ddbp/logs/asap7/ddbp/$(or $(FLOW_VARIANT),base)/3_3_place_gp.log) \
+top_scan_lengths = $(call chain_lengths,top_length,0960,$(TOP_SCAN_LOG)) \
 	$(call chain_lengths,tile_length,0940,$(SCAN_TILE_LOG))
 top_scan_sources := tests/scan_shift/ddbp_scan_shift_tb.sv $(SCAN_DIR)/cells.v model/fakeregfile_128x64.sv $(scan_netlist)
 

@@ -35,10 +35,11 @@ check-macro-power:
 # pin taken off its gate, in the variant broken_gates. The power check must
 # fail on exactly those two macros and pass the other four. The variant has no
 # GDS, which a run of the power check alone does not read.
-broken_gates_tile := build/ddbp_tile/results/asap7/ddbp_tile/broken_gates
-BROKEN_GATES_RUN := build/signoff/ddbp_tile_broken_gates
+MACRO_POWER_LEVEL ?= ddbp_tile
+broken_gates_tile := build/$(MACRO_POWER_LEVEL)/results/asap7/$(MACRO_POWER_LEVEL)/broken_gates
+BROKEN_GATES_RUN := build/signoff/$(MACRO_POWER_LEVEL)_broken_gates
 
-$(broken_gates_tile)/6_final.odb: $(call results,ddbp_tile)/6_final.odb tests/power/break_gates.tcl
+$(broken_gates_tile)/6_final.odb: $(call results,$(MACRO_POWER_LEVEL))/6_final.odb tests/power/break_gates.tcl
 	mkdir -p $(@D)
 	ODB_IN=$< ODB_OUT=$@.part $(OPENROAD) -no_init -exit -threads 1 tests/power/break_gates.tcl > $(@D)/break_gates.log 2>&1 \
 		|| { cat $(@D)/break_gates.log; exit 1; }
@@ -48,7 +49,7 @@ $(broken_gates_tile)/6_final.odb: $(call results,ddbp_tile)/6_final.odb tests/po
 # A power check that fails its own bars still writes the report judged here,
 # so only a run that could not start (exit 2) stops the target.
 check-macro-power-broken: $(broken_gates_tile)/6_final.odb
-	signoff run signoff/ddbp_tile.toml --only power -D tile_variant=broken_gates -j 4 --out $(BROKEN_GATES_RUN); \
+	signoff run signoff/$(MACRO_POWER_LEVEL).toml --only power -D tile_variant=broken_gates -j 4 --out $(BROKEN_GATES_RUN); \
 		[ $$? -le 1 ]
 	$(call macro_power,$(BROKEN_GATES_RUN)) > $(BROKEN_GATES_RUN)/macro_power.log; \
 		status=$$?; cat $(BROKEN_GATES_RUN)/macro_power.log; [ $$status -ne 0 ]

@@ -4,6 +4,8 @@
 CHECK_TILE_STAGE ?= 6_final
 CHECK_TOP_STAGE ?= 6_final
 CHECK_TOP_DIR ?= $(call results,ddbp)
+CHECK_TILE_DIR ?= $(call results,ddbp_tile)
+CHECK_TOP_BASE_DIR ?= $(call results,ddbp)
 IR_TILE_RUN ?= build/signoff/ddbp_tile
 IR_TOP_RUN ?= build/signoff/ddbp
 
@@ -13,14 +15,14 @@ odb_python = $(OPENROAD) -python -no_init -no_splash -exit -threads 1
 .PHONY: check-slvt check-floorplan-targets check-ir-sum power-sources
 check-slvt:
 	$(odb_python) tests/signoff/slvt_share.py \
-		--tile $(call results,ddbp_tile)/$(CHECK_TILE_STAGE).odb \
+		--tile $(CHECK_TILE_DIR)/$(CHECK_TILE_STAGE).odb \
 		--top $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
 
 check-floorplan-targets:
 	$(odb_python) tests/signoff/floorplan_targets.py \
-		--tile-synth $(call results,ddbp_tile)/1_synth.odb \
-		--tile $(call results,ddbp_tile)/2_floorplan.odb \
-		--top $(call results,ddbp)/2_floorplan.odb
+		--tile-synth $(CHECK_TILE_DIR)/1_synth.odb \
+		--tile $(CHECK_TILE_DIR)/2_floorplan.odb \
+		--top $(CHECK_TOP_BASE_DIR)/2_floorplan.odb
 
 check-ir-sum:
 	python3 tests/signoff/ir_sum.py --tile $(IR_TILE_RUN) --top $(IR_TOP_RUN)
@@ -37,7 +39,7 @@ power-sources:
 # BANNED CELLS
 # The kit update's ban (flow/kit/ban.py) on each level's final database. Point
 # the variables at the ECO'd databases, or at final netlists (.v), to check those.
-BANNED_TILE ?= $(call results,ddbp_tile)/$(CHECK_TILE_STAGE).odb
+BANNED_TILE ?= $(CHECK_TILE_DIR)/$(CHECK_TILE_STAGE).odb
 BANNED_TOP ?= $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
 
 .PHONY: check-banned
