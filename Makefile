@@ -67,6 +67,7 @@ include flow/grade.mk
 include flow/handoff.mk
 include tests/signoff/rules.mk
 include tests/spares/rules.mk
+include tests/spares/grade.mk
 include tests/signoff/flat.mk
 include tests/power/rules.mk
 include tests/signoff/sram_skew.mk

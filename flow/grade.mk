@@ -54,22 +54,26 @@ ddbp_1g-synth ddbp_1g-floorplan ddbp_1g-place ddbp_1g-cts ddbp_1g-grt ddbp_1g-ro
 
 # UNIT PATHS
 # The worst setup endpoints at SS of a stage's database, by unit. A 900 MHz
-# database can be read too (UNIT_ODB), against the grade's constraints.
+# database can be read too (UNIT_ODB), against the grade's constraints, and
+# UNIT_TEST_PORTS_AT_CORE gives scan_en and test_mode that input budget
+# against clk.
 UNIT_STAGE ?= 3_place
+UNIT_TEST_PORTS_AT_CORE ?= 0
 tile_units := stepper *u_stepper.* merge *u_merge.* weight *u_weight.* accumulate *u_accumulate.* \
 	rmw *u_rmw.* prefetch *u_prefetch.* overlap *u_overlap.*
 top_units := drain u_drain.* intake u_intake.* geometry u_geometry.* sequencer u_sequencer.* \
 	regfile u_axil.* arms arm_* tiles g_tile*
+top_flights := upper arm_*[0]* lower_left arm_*[1]* lower_right arm_*[2]*
 unit_run = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths_$(UNIT_STAGE) \
 	UNIT_ODB=$(CURDIR)/$(or $(UNIT_ODB),$(call results,$(1))/$(UNIT_STAGE).odb) UNIT_SDC=$(CURDIR)/$(2) \
-	UNIT_PATTERNS='$(3)' OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4' run
+	UNIT_PATTERNS='$(3)' UNIT_GROUPS='$(4)' UNIT_FLIGHTS='$(5)' UNIT_TEST_PORTS_AT_CORE=$(UNIT_TEST_PORTS_AT_CORE) OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4' run
 
 .PHONY: ddbp_tile_1g-unit-paths ddbp_1g-unit-paths
 ddbp_tile_1g-unit-paths:
-	$(call unit_run,ddbp_tile_1g,constraints/ddbp_tile_1g.sdc,$(tile_units)) | grep '^unit\|^worst\|^  '
+	$(call unit_run,ddbp_tile_1g,constraints/ddbp_tile_1g.sdc,$(tile_units),clk) | grep '^unit\|^worst\|^flights\|^  '
 
 ddbp_1g-unit-paths:
-	$(call unit_run,ddbp_1g,constraints/ddbp_1g.sdc,$(top_units)) | grep '^unit\|^worst\|^  '
+	$(call unit_run,ddbp_1g,constraints/ddbp_1g.sdc,$(top_units),clk lite_clk,$(top_flights)) | grep '^unit\|^worst\|^flights\|^  '
 
 # 900 MHZ STAGE INPUTS
 # Every 900 MHz stage must read what it read in release 1.3's release run, so
@@ -132,7 +136,7 @@ grade_stages := CHECK_TILE_DIR=$(grade_tile) CHECK_TOP_DIR=$(grade_top) CHECK_TO
 	XSIM_TILE_ODB=$(grade_tile)/6_final.odb XSIM_TOP_ODB=$(grade_top)/6_final.odb XSIM_DIR=build/xsim_1g \
 	IR_TILE_RUN=build/signoff/ddbp_tile_1g IR_TOP_RUN=build/signoff/ddbp_1g \
 	FLAT_TILE_OUT=build/signoff/ddbp_tile_1g FLAT_TOP_OUT=build/signoff/ddbp_1g FLAT_TIMING_DIR=build/flat_timing_1g \
-	FLAT_FUNC_SDC=constraints/ddbp_1g_func.sdc FLAT_SHIFT_SDC=constraints/ddbp_1g_shift.sdc SETUP_MARGIN_LOG=build/setup_margin_1g.log \
+	FLAT_FUNC_SDC=constraints/ddbp_1g_func.sdc FLAT_SHIFT_SDC=constraints/ddbp_1g_shift.sdc SETUP_MARGIN_LOG=build/setup_margin_1g.log SETUP_MARGIN_CONFIG=flow/ddbp_1g/config.mk \
 	SRAM_SKEW_RUN=build/signoff/ddbp_tile_1g SRAM_SKEW_DIR=build/sram_skew_1g SRAM_SKEW_SDC=constraints/ddbp_tile_1g_func.sdc \
 	MACRO_POWER_RUN=build/signoff/ddbp_tile_1g MACRO_POWER_LEVEL=ddbp_tile_1g
 
@@ -140,7 +144,7 @@ GRADE_TILE_STEPS := signoff-ddbp_tile_1g check-macro-power sram-skew check-macro
 GRADE_OWN_CHECKS := check-slvt check-floorplan-targets check-banned check-spares-1g check-spares-1g-broken \
 	check-spare-reach-1g check-spare-reach-1g-broken check-four-state check-four-state-broken \
 	ddbp_tile-scan-shift ddbp_tile-scan-shift-broken ddbp-scan-shift ddbp-scan-shift-broken
-GRADE_TOP_STEPS := signoff-ddbp_1g check-ir-sum check-flat-timing report-setup-margin handoff-1g pin-order-1g
+GRADE_TOP_STEPS := signoff-ddbp_1g check-ir-sum check-flat-timing report-setup-margin handoff-1g pin-order-1g pin-order-1g-broken
 
 # FULL BUILD OF THE GRADE
 # Both levels from a clean checkout to GDS, the command at each level and the
@@ -162,3 +166,31 @@ early-ddbp_tile_1g: ddbp_tile_1g-check
 
 early-ddbp_1g: ddbp_1g-synth
 	signoff run signoff/ddbp_1g.toml --early $(call results,ddbp_1g)/1_2_yosys.v -j 4 --out build/signoff/early.ddbp_1g
+
+# HAND-OFF
+# The grade's views in build/handoff_1g, under the cell names that the chip
+# instantiates (flow/handoff.mk).
+handoff_flow_grade_ddbp_tile = ddbp_tile_1g
+handoff_flow_grade_ddbp = ddbp_1g
+handoff_source_grade = $(call closed,$(call handoff_flow,$(1),grade))
+handoff_out_grade = $(CURDIR)/build/handoff_1g/$(1)
+handoff_settings_grade =
+handoff_views_grade = $(GRADE_VIEWS_DIR)
+handoff_tile_views_grade = $(GRADE_VIEWS)
+handoff_target_grade = handoff-1g
+
+# PIN ORDER
+# The grade claims 1.3's pins and their order, so the table written from its
+# hand-off views must equal the committed one.
+.PHONY: pin-order-1g
+pin-order-1g:
+	mkdir -p build/pin_order_1g
+	$(MAKE) --no-print-directory pin-order PIN_ORDER_LEF=build/handoff_1g/ddbp/ddbp.lef \
+		PIN_ORDER_TILE_LEF=build/handoff_1g/ddbp_tile/ddbp_tile.lef PIN_ORDER_RST=build/pin_order_1g/pin_order.rst
+	cmp doc/pin_order.rst build/pin_order_1g/pin_order.rst
+	echo "pin order of the grade equals doc/pin_order.rst"
+
+.PHONY: pin-order-1g-broken
+pin-order-1g-broken:
+	$(MAKE) --no-print-directory pin-order-broken PIN_ORDER_LEF=build/handoff_1g/ddbp/ddbp.lef \
+		PIN_ORDER_TILE_LEF=build/handoff_1g/ddbp_tile/ddbp_tile.lef

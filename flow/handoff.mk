@@ -28,7 +28,10 @@ handoff_settings_closed =
 handoff_views_closed = $(VIEWS_DIR)
 handoff_tile_views_closed = $(TILE_VIEWS)
 handoff_target_closed = handoff-1.2
-HANDOFF_VARIANTS := metal closed
+HANDOFF_VARIANTS := metal closed grade
+
+# The flow level of a variant's cell, where it is not the cell's own name
+handoff_flow = $(or $(handoff_flow_$(2)_$(1)),$(1))
 
 handoff_files = $(foreach suffix,odb gds v,$(call handoff_out_$(2),$(1))/$(1).$(suffix)) \
 	$(foreach corner,$(CORNERS_ALL),$(call handoff_out_$(2),$(1))/$(1)_$(corner).spef $(call handoff_out_$(2),$(1))/$(1)_$(corner).lib) \
@@ -54,10 +57,10 @@ $(call handoff_out_$(2),$(1))/$(1)_$(corner).spef: $(call handoff_source_$(2),$(
 
 # The mode's constraints, written flat by OpenSTA with the port budgets
 # resolved against the final tree
-$(call handoff_out_$(2),$(1))/$(1)_%.sdc: constraints/$(1)_%.sdc $(call handoff_source_$(2),$(1))/6_final.odb \
+$(call handoff_out_$(2),$(1))/$(1)_%.sdc: constraints/$(call handoff_flow,$(1),$(2))_%.sdc $(call handoff_source_$(2),$(1))/6_final.odb \
 		flow/lib/handoff_sdc.tcl $(if $(filter ddbp,$(1)),$(handoff_tile_views_$(2)))
 	mkdir -p $$(@D)
-	$$(call orfs,$(1)) $(handoff_settings_$(2)) VIEWS_DIR=$(handoff_views_$(2)) \
+	$$(call orfs,$(call handoff_flow,$(1),$(2))) $(handoff_settings_$(2)) VIEWS_DIR=$(handoff_views_$(2)) \
 		WORK_HOME=$(HANDOFF_DIR)/work/$(2)_$(1) RUN_SCRIPT=$(CURDIR)/flow/lib/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$* \
 		HANDOFF_ODB=$(CURDIR)/$(call handoff_source_$(2),$(1))/6_final.odb \
 		HANDOFF_SPEF=$(CURDIR)/$(call handoff_source_$(2),$(1))/6_final.spef \
@@ -87,18 +90,18 @@ $(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_tile,$(variant))))
 define handoff_top
 $(handoff_target_$(1))-ddbp: $(call handoff_files,ddbp,$(1))
 
-top_view_rule_$(1) = $(call orfs,ddbp) $(handoff_settings_$(1)) VIEWS_DIR=$(handoff_views_$(1)) \
+top_view_rule_$(1) = $(call orfs,$(call handoff_flow,ddbp,$(1))) $(handoff_settings_$(1)) VIEWS_DIR=$(handoff_views_$(1)) \
 	WORK_HOME=$(HANDOFF_DIR)/work/$(1)_views \
 	VIEW_SOURCE=$(CURDIR)/$(call handoff_source_$(1),ddbp)/6_final.odb VIEW_OUT=$(call handoff_out_$(1),ddbp) \
-	VIEW_SDC=$(CURDIR)/flow/ddbp/views.sdc \
+	VIEW_SDC=$(CURDIR)/flow/$(call handoff_flow,ddbp,$(1))/views.sdc \
 	RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4'
 
 $(call handoff_out_$(1),ddbp)/ddbp.lef $(call handoff_out_$(1),ddbp)/ddbp_slow.lib &: $(call handoff_source_$(1),ddbp)/6_final.odb \
-		flow/lib/views.tcl flow/ddbp/views.sdc $(handoff_tile_views_$(1))
+		flow/lib/views.tcl flow/$(call handoff_flow,ddbp,$(1))/views.sdc $(handoff_tile_views_$(1))
 	$$(top_view_rule_$(1)) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow run
 
 $(call handoff_out_$(1),ddbp)/ddbp_typical.lib $(call handoff_out_$(1),ddbp)/ddbp_fast.lib: $(call handoff_out_$(1),ddbp)/ddbp_%.lib: \
-		$(call handoff_source_$(1),ddbp)/6_final.odb flow/lib/views.tcl flow/ddbp/views.sdc $(handoff_tile_views_$(1))
+		$(call handoff_source_$(1),ddbp)/6_final.odb flow/lib/views.tcl flow/$(call handoff_flow,ddbp,$(1))/views.sdc $(handoff_tile_views_$(1))
 	$$(top_view_rule_$(1)) VIEW_CORNER=$$* RUN_LOG_NAME_STEM=views_$$* run
 endef
 $(foreach variant,$(HANDOFF_VARIANTS),$(eval $(call handoff_top,$(variant))))

@@ -14,3 +14,8 @@ export SYNTH_CANONICALIZE_TCL = $(GRADE_ROOT)/flow/ddbp_1g/arms.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(GRADE_ROOT)/flow/ddbp_1g/tree.tcl
+
+# PLACEMENT
+# Each arm's registers are moved into its channel before the chains are
+# stitched by place.
+export POST_GLOBAL_PLACE_TCL = $(GRADE_ROOT)/flow/ddbp_1g/arms_place.tcl

@@ -6,12 +6,15 @@ foreach library $::env(SLOW_LIB_FILES) {
 }
 
 # DESIGN
+# Once the tree is built, the port budgets count from its mean arrival.
 read_db $::env(UNIT_ODB)
-read_sdc $::env(UNIT_SDC)
-source $::env(SET_RC_TCL)
 set stage [scan [file tail $::env(UNIT_ODB)] %d]
 if {$stage >= 4} {
   set ::clock_tree_built 1
+}
+read_sdc $::env(UNIT_SDC)
+source $::env(SET_RC_TCL)
+if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 set spef [file rootname $::env(UNIT_ODB)].spef
@@ -21,6 +24,17 @@ if {$stage >= 6 && [file exists $spef]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
+}
+
+# TEST PORTS
+# On request scan_en and test_mode are timed at the core period, as the
+# 900 MHz flow constraints have them, to show what the shift clock takes off.
+if {[info exists ::env(UNIT_TEST_PORTS_AT_CORE)] && $::env(UNIT_TEST_PORTS_AT_CORE)} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  unset_input_delay -clock shift_clk $test_inputs
+  set core_outside [at_mean_arrival clk]
+  set_input_delay {*}$core_outside -min 0 $test_inputs
+  set_input_delay {*}$core_outside -max $::env(UNIT_TEST_PORTS_AT_CORE) $test_inputs
 }
 
 # UNITS
@@ -41,7 +55,7 @@ proc unit_of {start end} {
 
 # PATHS
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-  -unique_paths_to_endpoint -sort_by_slack -path_group clk]
+  -unique_paths_to_endpoint -sort_by_slack -path_group $::env(UNIT_GROUPS)]
 set rows {}
 foreach path $paths {
   set slack [get_property $path slack]
@@ -57,7 +71,7 @@ foreach row $rows {
     set total [expr {$total + [lindex $row 0]}]
   }
 }
-puts [format "unit paths: WNS %.1f ps, TNS %.1f ps at SS over %d endpoints of clk" $worst $total [llength $rows]]
+puts [format "unit paths: WNS %.1f ps, TNS %.1f ps at SS over %d endpoints of %s" $worst $total [llength $rows] $::env(UNIT_GROUPS)]
 
 foreach name [concat [dict keys $units] ports other] {
   set count 0
@@ -90,4 +104,32 @@ puts "worst endpoints:"
 foreach row [lrange $rows 0 19] {
   lassign $row slack unit end start
   puts [format "  %7.1f ps  %-10s %s  from %s" $slack $unit $end $start]
+}
+
+# FLIGHTS
+# The worst flight from each named group of registers to the tile inputs,
+# from the launching edge to the capture check, setup included, and where
+# the group's registers stand.
+if {[info exists ::env(UNIT_FLIGHTS)] && $::env(UNIT_FLIGHTS) ne ""} {
+  set period [get_property [get_clocks clk] period]
+  set tile_inputs [get_pins -hierarchical g_tile*/* -filter "direction == input"]
+  set block [ord::get_db_block]
+  set units_per_micron [$block getDbUnitsPerMicron]
+  puts [format "flights to the tile inputs at SS, limit %.1f ps (60%% of %.1f ps):" [expr {0.6 * $period}] $period]
+  foreach {name pattern} $::env(UNIT_FLIGHTS) {
+    set registers [get_cells $pattern]
+    set paths [find_timing_paths -from $registers -to $tile_inputs -path_delay max -group_path_count 1]
+    set path [lindex $paths 0]
+    set flight [sta::time_sta_ui [expr {[$path data_arrival_time] + [$path margin]}]]
+    set xs {}
+    set ys {}
+    foreach register $registers {
+      lassign [[sta::sta_to_db_inst $register] getLocation] x y
+      lappend xs [expr {double($x) / $units_per_micron}]
+      lappend ys [expr {double($y) / $units_per_micron}]
+    }
+    puts [format "  %-6s %4d registers in x %.0f to %.0f um, y %.0f to %.0f um; flight %.1f ps to %s" $name \
+      [llength $registers] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+      [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $flight [get_full_name [get_property $path endpoint]]]
+  }
 }

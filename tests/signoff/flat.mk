@@ -73,11 +73,12 @@ check-flat-timing:
 # own D pins borrow and read zero, so they are left out. A report, not a
 # check: it fails only when it cannot give both figures.
 SETUP_MARGIN_LOG ?= build/setup_margin.log
+SETUP_MARGIN_CONFIG ?= flow/ddbp/config.mk
 
 .PHONY: report-setup-margin
 report-setup-margin:
 	@mkdir -p $(dir $(SETUP_MARGIN_LOG))
-	@libs="$$(MAKEFLAGS= make --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ddbp/config.mk \
+	@libs="$$(MAKEFLAGS= make --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SETUP_MARGIN_CONFIG) \
 		WORK_HOME=$(CURDIR)/$(FLAT_TIMING_DIR)/flow $(FLAT_FLOW_VARS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
 	MARGIN_NETLIST=$(FLAT_TOP_OUT)/layout/final.v MARGIN_SPEF=$(FLAT_TOP_OUT)/parasitics/SS.spef MARGIN_SDC=$(FLAT_FUNC_SDC) \
 	MARGIN_LIBS="$$libs" sta -no_splash -no_init -threads $(FLAT_THREADS) -exit tests/signoff/setup_margin.tcl \

@@ -12,10 +12,13 @@ SPARES_TOP_FINAL ?= $(CHECK_TOP_DIR)/6_final.odb
 # (SPARES_ECO, eco/ddbp_metal.eco for release 1.3).
 SPARES_ECO ?=
 
+# The top's revision before any metal change, when it is not 0x01
+SPARES_REVISION ?=
+
 # level, folder of the synthesised and placed databases, final database, output folder, record
 spares_check = $(odb_python) tests/spares/spares.py --level $(1) --synth $(2)/1_synth.odb \
 	--placed $(2)/3_place.odb --final $(3) --out $(4) \
-	$(if $(filter ddbp,$(1)),$(if $(or $(5),$(SPARES_ECO)),--eco $(or $(5),$(SPARES_ECO))))
+	$(if $(filter ddbp,$(1)),$(if $(or $(5),$(SPARES_ECO)),--eco $(or $(5),$(SPARES_ECO)))$(if $(SPARES_REVISION), --revision $(SPARES_REVISION)))
 
 # Both levels are checked even when the first fails.
 .PHONY: check-spares check-spares-broken

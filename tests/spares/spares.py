@@ -584,7 +584,7 @@ def compare(level, block, placed):
 
 
 # SYNTHESISED NETLIST
-def check_synthesised(level, block):
+def check_synthesised(level, block, expected):
     stage = "synthesised"
     early = [inst.getName() for inst in block.getInsts() if inst.getName().startswith("spare_")]
     for name in early[:10]:
@@ -601,7 +601,7 @@ def check_synthesised(level, block):
         if match:
             found[(int(match.group(1)), match.group(2))] = inst
     for bit in range(REVISION_BITS):
-        wanted = (REVISION >> bit) & 1
+        wanted = (expected >> bit) & 1
         drive_side = "high" if wanted else "low"
         notes = []
         for side in ("high", "low"):
@@ -685,6 +685,16 @@ def write_inventory(level, block, clusters, revision, source, folder, used):
             file.write(f"{bit}\t{value}\t{inst.getName()}\tspare_revision_{bit}_{open_side}\t{','.join(names)}\n")
 
 
+def revision_word(text):
+    try:
+        value = int(text, 0)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text} is not a number")
+    if not 0 <= value < 1 << REVISION_BITS:
+        raise argparse.ArgumentTypeError(f"{text} does not fit in {REVISION_BITS} bits")
+    return value
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True, choices=["ddbp_tile", "ddbp"])
 parser.add_argument("--synth", required=True, help="synthesised database")
@@ -692,13 +702,16 @@ parser.add_argument("--placed", required=True, help="placed database, the refere
 parser.add_argument("--final", required=True, help="final database")
 parser.add_argument("--out", required=True, help="folder of the inventory")
 parser.add_argument("--eco", help="record of a metal change made on the final database")
+parser.add_argument("--revision", type=revision_word,
+                    help=f"revision of the top before any metal change, 0x{REVISION:02x} by default")
 args = parser.parse_args()
 level = args.level
+base_revision = REVISION if args.revision is None else args.revision
 
 # The synthesised and placed databases are those of the base release; a metal
 # change alters only the final one.
 used, moved_bits = read_record(args.eco) if args.eco else ({}, {})
-final_revision = REVISION
+final_revision = base_revision
 for bit, value in moved_bits.items():
     final_revision = (final_revision & ~(1 << bit)) | (value << bit)
 
@@ -716,11 +729,11 @@ def open_level(path, stage):
 # One database at a time, since the top's final database is large. The placed
 # pool is kept as names, masters and places for the comparison.
 db, block = open_level(args.synth, "synthesised")
-check_synthesised(level, block)
+check_synthesised(level, block, base_revision)
 db.destroy(db)
 
 db, block = open_level(args.placed, "placed")
-check_pool(level, block, "placed")
+check_pool(level, block, "placed", expected=base_revision)
 placed = snapshot(block)
 db.destroy(db)
 
@@ -733,6 +746,8 @@ cells = sum(len(members) for members in clusters.values()) + len(revision)
 summary = f"{len(clusters)} clusters, {cells} cells, {bits} revision bits"
 if args.eco:
     summary += f", {len(used)} spares used by {args.eco}, revision 0x{final_revision:02x}"
+elif args.revision is not None and level == "ddbp":
+    summary += f", revision 0x{final_revision:02x}"
 if failures:
     print(f"SPARES FAIL {level}: {len(failures)} failures, {summary}")
     sys.exit(1)
