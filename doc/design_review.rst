@@ -511,6 +511,116 @@ build of 1.3 (runs/release-1.3-build.rst), and its release run
        clock arrivals at the tile pins and port registers moved by 0.2 ps
        at most
 
+Release 1.4 review
+------------------
+
+Release 1.4 adds a second speed grade at 1.0 GHz, built as the levels
+``ddbp_tile_1g`` and ``ddbp_1g`` from exactly the RTL that the metal change
+of 1.3 synthesizes and judged by 1.3's testbench (specification, 1 GHz
+grade of release 1.4). The rows below come from the flow and figures of 1.3
+and from the grade's first trial placement (run tile1g place 1). The
+grade's first full build had not been made when they were written, so the
+last column says which covering runs are still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The grade and the 900 MHz levels cannot both be rebuilt in one
+       session (1.3's release run alone took 4 h 44 min on 15 cores), so a
+       change made for the grade in a shared script would alter a 900 MHz
+       stage that no run then checks. The grade's first run also has no
+       recorded figures, so the release bars have nothing to meet
+     - high
+     - the grade's settings, constraints and folders are its own. ``make
+       check-stage-inputs`` runs in CI and compares the input hash of each
+       of the 24 stages of 1.3's release run with the hashes taken on a
+       clean clone of 2e7155a. The grade's first full build ends with
+       ``signoff run --record``, and its release run follows in a later
+       session. The 900 MHz grade keeps its own target, ``make
+       release-1.3``, which the release run of 1.4 does not call
+     - ``make check-stage-inputs-broken``, which fails as it must on a copy
+       with one line added to the tile's placement hook. The grade's first
+       full build and its release run are still to be made
+   * - G2
+     - A path may stay open at 1.0 ns after every attempt, and the release
+       bars, under which nothing may be open, would then stop the grade's
+       release run. The tile's worst endpoints lie inside it, out of reach
+       of the port budgets: 1.3's placed tile timed at 1.0 ns reads WNS
+       -41.7 ps and TNS -1,319.7 ps at SS, worst at
+       ``u_weight.product_low[24]`` from ``u_overlap.length[3]``, with the
+       stepper at -21.4 ps (``u_stepper.later_start[61]`` from
+       ``u_merge.detector_count[0]``)
+     - medium
+     - after three different well-founded attempts a missed target stays
+       in signoff/pending with its best figure and cause. The run is then
+       ``make signoff`` without the release bars, the hand-off goes on from
+       the best routed database, and the README says that the grade is not
+       signed off. The levers include the stepper placed beside the merge.
+       An RTL change for the grade needs a reason from a timing report and
+       a patch of its own after 1.3's, and keeps the locked bench's function
+       and the merge step at one clock
+     - the tile's placed timing at 1.0 ns by unit (``make
+       ddbp_tile_1g-unit-paths``) before and after each attempt, in the
+       record of the grade's trial placement. In run tile1g place 1 the
+       grade's tile, whose netlist equals 1.3's cell for cell, placed on
+       1.3's floorplan against the 1.0 ns constraints read WNS -10.2 ps
+       with one failing endpoint
+       (``u_weight.partial_high[22]``, through an INVx1 driving 12 loads),
+       and +0.8 ps setup and +9.8 ps hold at SS after the tree and repair.
+       The routed tile is still to be timed
+   * - G3
+     - The grade does not fit 1.3's slot as the integration notes give it.
+       The lite gate passes every second core edge, so the chip's
+       AXI4-Lite fabric must run at 500 MHz instead of 450 MHz, and the
+       notes size the grid for 853 mA a rail (597 mW) and 11 mW an SRAM,
+       against about 947 mA and 12.2 mW at 1 GHz, about 11% more current
+     - medium
+     - the specification and the grade's integration notes give the
+       500 MHz lite clock with ``lite_phase`` and the grid's worst case at
+       1 GHz. The grade claims 1.3's outline, pins and pin order
+     - the integration figures recomputed from the grade's own power run,
+       which will come from its first full build and is not yet made.
+       Until then the notes give 1.3's figures scaled to 1 GHz as an
+       estimate
+   * - G4
+     - The spare check expects revision 0x01 before the metal change and
+       reads 1.3's change record after it. The grade's revision ties read
+       0x02 from synthesis on and the grade has no metal change, so the
+       check would fail on every database of the grade
+     - low
+     - the spare check takes the expected revision as a setting and runs
+       without a record for the grade. The metal base and record checks
+       are not in the grade's list of own checks
+     - ``make check-spares`` on the grade's synthesized, placed and final
+       databases and its broken copies, still to be run
+   * - G5
+     - The flow's constraints time ``scan_en`` and ``test_mode`` at the
+       core period. Their paths into the far tiles were the top's whole WNS
+       at 900 MHz (-25.9 ps placed, -91.1 ps after the tree), and the
+       placed figure would be about -137 ps at 1.0 ns, 111 ps less, while
+       both sign-off modes hold the two ports constant in ``func``
+     - medium
+     - the grade's flow constraints put a second clock ``shift_clk``
+       (10 ns) on the ``clk`` port, physically exclusive with ``clk`` (and
+       ``lite_clk`` at the top), and time ``scan_en`` and ``test_mode``
+       against it alone, with their hold checks kept. The tree builder
+       stops on two clocks at one port (CTS-0114), so the grade's tree
+       hooks delete ``shift_clk`` before clock tree synthesis, and the
+       clock hook's second read of the constraints brings it back. The
+       sign-off constraints hold both ports by case analysis as in 1.3
+     - the top's placed timing at 1.0 ns against the placed tile's views
+       (run tile1g place 1): WNS +51.5 ps and TNS 0 at SS, the worst
+       register paths ``u_drain.patch_tdata[*]`` from ``patch_tready`` at
+       +59.4 ps. The same database with the test ports timed at the core
+       period, for the worst paths side by side, is still to be timed
+
 Findings of this work
 ---------------------
 
@@ -549,6 +659,8 @@ Findings of this work
      - none in 1.2, whose RTL changes only for the revision, and none in
        1.3, which changes metal alone. It stays open. The specification
        says what is built, and the arm clusters of the spare pool sit in
-       each arm's channel instead of beside copy registers
+       each arm's channel instead of beside copy registers. The 1.4 grade
+       keeps the three copies by a synthesis setting
      - the top's flight paths in its placement report and the sign-off's
-       slack check
+       slack check. For the 1.4 grade the closing run is its first full
+       build, still to come

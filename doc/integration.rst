@@ -467,3 +467,61 @@ unchanged from its views. The bridge meets the stream pins in this order
 along both inner edges.
 
 .. include:: pin_order.rst
+
+1 GHz grade
+-----------
+
+Release 1.4 adds a second speed grade of the block at 1.0 GHz
+(specification, 1 GHz grade of release 1.4). The grade claims 1.3's
+outline, pins and pin order, so it takes the same slot and the bridge meets
+its stream pins in the order above. The chip drives ``clk`` at 1.000 ns in
+``func`` and at 10 ns in ``shift``.
+
+The lite gate passes every second core edge, and ``lite_phase`` must mark
+those edges exactly as at 900 MHz. ``lite_clk`` then runs at 2.000 ns, so
+the chip's AXI4-Lite fabric must run at 500 MHz instead of 450 MHz, on a
+clock divided from the same ``clk`` and rising at the core edges where
+``lite_clk`` rises. Every port budget keeps its value in ps (Port budgets).
+
+The grade's views are to be written by ``make handoff-1g`` into
+``build/handoff_1g``, with the files listed under Hand-off views, from the
+grade's first full build. If a target of the grade is still missed then,
+the views come from its best routed database and the README says that the
+grade is not signed off.
+
+The grid's worst case at 1 GHz will be recomputed from the grade's own
+power run, which its first full build makes. Until then the figures below
+are an estimate only, to be replaced by that run. They scale the figures
+that these notes give for 1.3 under Power, which are release 1.0's worst
+case, by 1.0/0.9. Only the SRAMs' leakage, 0.13 mW a macro in their Liberty
+(6.2 mW for the 48), is left unscaled. The cells' leakage is scaled with
+the rest, which errs high.
+
+.. list-table:: Supply at 0.7 V, 900 MHz and 1 GHz estimate
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz (1.3)
+     - 1 GHz, estimate
+   * - one SRAM
+     - 11.0 mW, 15.7 mA
+     - (11.0 - 0.13) / 0.9 + 0.13 = 12.2 mW, 17.4 mA
+   * - tile for IR (six SRAMs and logic)
+     - 74.0 mW (logic 8.1 mW), 106 mA a rail
+     - 6 x 12.2 + 8.1 / 0.9 = 82.2 mW, 117 mA a rail
+   * - block for IR
+     - 597 mW, 853 mA a rail
+     - (597 - 6.2) / 0.9 + 6.2 = 663 mW, 947 mA a rail
+   * - average current a VDD bump (104)
+     - 8.2 mA
+     - 9.1 mA
+   * - average current a VSS bump (83)
+     - 10.3 mA
+     - 11.4 mA
+   * - current a bump over a tile (9.2 a rail)
+     - 11.5 mA
+     - 12.8 mA
+
+The chip's grid and the package must hold every feeding bump at the nominal
+supply while the grade draws these currents, about 11% more than 1.3. The
+grade's IR analysis assumes 6.7 mW for each SRAM instead of 6 mW.

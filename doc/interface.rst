@@ -195,6 +195,10 @@ are also lite edges, and only from the lite reset and ``CTRL`` writes, so it
 behaves exactly as a ``CTRL`` bit on ``lite_clk``: it is cleared by
 ``s_axil_aresetn`` and keeps its value through a core reset.
 
+``ID`` reads 0x0DDB0002 in both speed grades, 900 MHz and 1 GHz, because
+the revision names the function that software sees, which the grades share.
+The chip's part number tells the grades apart.
+
 Header hold
 -----------
 

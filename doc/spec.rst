@@ -868,6 +868,108 @@ hop of the change is longer than about 25 um and no strong driver is used.
 The change uses 17 of the top's 456 spare gates and flops (19 clusters of
 24) and leaves 439, 56 of them flops.
 
+1 GHz grade of release 1.4
+--------------------------
+
+Release 1.4 adds a second speed grade, which runs at 1.0 GHz at SS 0.63 V
+100 C. It is built as levels of its own from exactly the RTL that the metal
+change of 1.3 synthesizes (``rtl/`` with eco/halt_rtl.patch, in the copy
+under ``build/metal/source``), and judged by 1.3's testbench with
+eco/halt_tb.patch. Its function, registers and ``ID`` (0x0DDB0002) are
+those of 1.3, and the 900 MHz levels keep their own settings and build as
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+   * - ``ddbp_tile_1g``
+     - ``ddbp_tile``
+     - 8, all R0
+   * - ``ddbp_1g``
+     - ``ddbp``
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``clk``
+     - port ``clk``
+     - 1.000 ns (1 GHz)
+     - ``func``
+   * - ``lite_clk``
+     - ``clk`` through the clock gate enabled by ``lite_phase`` after one
+       register; edges 1, 2 and 5 of ``clk``
+     - 2.000 ns (500 MHz)
+     - ``func``
+   * - ``clk``
+     - port ``clk``
+     - 10 ns (100 MHz)
+     - ``shift``
+
+``lite_phase`` marks every second core edge exactly as at 900 MHz, since
+the RTL is unchanged, so the lite clock runs at 500 MHz instead of 450 MHz.
+Uncertainty, derates and every port budget of the block keep their absolute
+values (Timing).
+
+A flight between a top register and a tile register may take 60% of the
+period at SS after placement. The grade keeps the tile's input and output
+budgets at 600 ps, which at 1.0 ns equal that limit, and what is left inside
+the tile from its pin register is the period less the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz (1.3)
+     - 1 GHz (1.4)
+   * - period
+     - 1,111 ps
+     - 1,000 ps
+   * - flight limit, 60% of the period
+     - 666.6 ps
+     - 600 ps
+   * - tile input and output budget
+     - 600 ps
+     - 600 ps
+   * - left inside the tile
+     - 511 ps
+     - 400 ps
+
+The grade's flow constraints put a second clock, ``shift_clk`` at 10 ns, on
+the ``clk`` port, physically exclusive with ``clk`` (and with ``lite_clk``
+at the top), and time ``scan_en`` and ``test_mode`` against it alone with
+the budgets of 1.3. Both sign-off modes hold the two ports constant in
+``func``, and timed at the core period they were the top's whole WNS at
+900 MHz. They stay free and keep their hold checks. The tree builder stops
+on two clocks at one port (CTS-0114), so the grade's tree hooks delete
+``shift_clk`` before clock tree synthesis, and the clock hook's second read
+of the constraints brings it back. The sign-off constraints hold both ports
+by case analysis, as in 1.3.
+
+The grade's top keeps the three copies of the window and geometry
+registers, one for each arm, 468 registers against the single set of 156 in
+the netlists of 1.0 to 1.3. The frontend writes each arm array as a small
+memory, so a synthesis hook (flow/ddbp_1g/arms.tcl) maps those memories to
+flops and keeps them, since flops with the same inputs would otherwise be
+merged. Whether each copy is placed in its own arm's channel is still to be
+checked on the placed top.
+
+IR analysis assumes 6.7 mW for each SRAM macro, the 6 mW of 900 MHz scaled
+to 1 GHz, with the same split of 0.6% in the tile and 1.4% at the top and a
+sum within 2%. The power goals are 57.5 mW a tile and 470 mW for the block,
+1.1's goals of 52 and 425 mW at the same energy a view (57.8 and 472 mW at
+1 GHz), rounded down. The other limits are those of 1.3: SLVT at most 28%,
+the tile's starting utilization 54% +/- 1, channels of at most 12 um, 1,100
+cycles a view, no banned cell, and the spare pool of 1.2 at both levels,
+with the revision ties reading 0x02 from synthesis on.
+
 RTL freeze
 ----------
 
