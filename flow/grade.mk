@@ -63,7 +63,7 @@ tile_units := stepper *u_stepper.* merge *u_merge.* weight *u_weight.* accumulat
 	rmw *u_rmw.* prefetch *u_prefetch.* overlap *u_overlap.*
 top_units := drain u_drain.* intake u_intake.* geometry u_geometry.* sequencer u_sequencer.* \
 	regfile u_axil.* arms arm_* tiles g_tile*
-top_flights := upper arm_*[0]* lower_left arm_*[1]* lower_right arm_*[2]*
+top_flights := upper 0 lower_left 1 lower_right 2
 unit_run = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/lib/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths_$(UNIT_STAGE) \
 	UNIT_ODB=$(CURDIR)/$(or $(UNIT_ODB),$(call results,$(1))/$(UNIT_STAGE).odb) UNIT_SDC=$(CURDIR)/$(2) \
 	UNIT_PATTERNS='$(3)' UNIT_GROUPS='$(4)' UNIT_FLIGHTS='$(5)' UNIT_TEST_PORTS_AT_CORE=$(UNIT_TEST_PORTS_AT_CORE) OPENROAD_CMD='set -o pipefail; $(OPENROAD) -exit -no_init -threads 4' run

@@ -107,7 +107,7 @@ foreach row [lrange $rows 0 19] {
 }
 
 # FLIGHTS
-# The worst flight from each named group of registers to the tile inputs,
+# The worst flight from each arm's registers to the tile inputs,
 # from the launching edge to the capture check, setup included, and where
 # the group's registers stand.
 if {[info exists ::env(UNIT_FLIGHTS)] && $::env(UNIT_FLIGHTS) ne ""} {
@@ -116,8 +116,8 @@ if {[info exists ::env(UNIT_FLIGHTS)] && $::env(UNIT_FLIGHTS) ne ""} {
   set block [ord::get_db_block]
   set units_per_micron [$block getDbUnitsPerMicron]
   puts [format "flights to the tile inputs at SS, limit %.1f ps (60%% of %.1f ps):" [expr {0.6 * $period}] $period]
-  foreach {name pattern} $::env(UNIT_FLIGHTS) {
-    set registers [get_cells $pattern]
+  foreach {name arm} $::env(UNIT_FLIGHTS) {
+    set registers [get_cells -regexp "arm_\\w+\\\[$arm\\\].*"]
     set paths [find_timing_paths -from $registers -to $tile_inputs -path_delay max -group_path_count 1]
     set path [lindex $paths 0]
     set flight [sta::time_sta_ui [expr {[$path data_arrival_time] + [$path margin]}]]
