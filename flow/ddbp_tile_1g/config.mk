@@ -12,3 +12,14 @@ export TILE_SDC_FILE = $(SDC_FILE)
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/ddbp_tile_1g/tree.tcl
+
+# REPAIR
+# Repair keeps 15% of the slew limit in hand. In the first routed tile at
+# 1.0 ns, one net of 89 loads that timing repair had put on a BUFx24 read
+# 333 ps at sign-off's extraction, against the Liberty's 320 ps.
+export SLEW_MARGIN = 15
+
+# Setup repair aims at 15 ps over the limit. The first routed tile at 1.0 ns
+# read +0.8 ps in the flow after the tree and +1.8 ps at sign-off, too little
+# for the sign-off's own extraction to move.
+export SETUP_SLACK_MARGIN = 15
