@@ -194,3 +194,15 @@ pin-order-1g:
 pin-order-1g-broken:
 	$(MAKE) --no-print-directory pin-order-broken PIN_ORDER_LEF=build/handoff_1g/ddbp/ddbp.lef \
 		PIN_ORDER_TILE_LEF=build/handoff_1g/ddbp_tile/ddbp_tile.lef
+
+# PICTURES
+.PHONY: ddbp_1g-picture doc-images-1g
+ddbp_1g-picture: ddbp_1g-place
+	ODB_FILE=$(call results,ddbp_1g)/3_place.odb IMAGE_FILE=build/ddbp_1g/ddbp_1g_place_cells.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -exit -no_init -threads 4 flow/ddbp/picture.tcl
+
+doc-images-1g: ddbp_tile_1g-image ddbp_1g-picture
+	convert build/ddbp_tile_1g/ddbp_tile_1g_place.png -resize 400x -colors 64 doc/images/ddbp_tile_1g_place.png
+	convert build/ddbp_1g/ddbp_1g_place_cells.png -resize 600x -colors 64 doc/images/ddbp_1g_place.png
+	convert $(call final_image,ddbp_tile_1g) -resize 400x -colors 64 doc/images/ddbp_tile_1g_route.png
+	convert $(call final_image,ddbp_1g) -resize 600x -colors 64 doc/images/ddbp_1g_route.png

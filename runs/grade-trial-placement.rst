@@ -64,6 +64,26 @@ The flow's own repair, which times both corners in one session, read +0.8 ps
 of setup and +9.8 ps of hold after the tree. Detailed routing ended with 0
 violations.
 
+The routed tile was then judged by ``signoff run signoff/ddbp_tile_1g.toml
+--only parasitics,slack,clocks,electrical`` (its own folder)::
+
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 23 pins over; worst _32699_/A 0.3334 ns (at most 0.32), _32700_/B 0.3333 ns (at most 0.32)
+   PASS  slack        33 of 33 items passed
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=1 setup_slack_ns=0.001829 hold_slack_ns=0.006011
+
+Every pin over the slew limit is a load of one net, ``net2900``: a BUFx24
+that timing repair put behind a NAND2 drives 89 loads over a box of 8 by 35
+um, and the extracted wire reads 333 ps at its far loads where repair, on
+estimated wires, saw it within the limit. Setup is met by 1.8 ps and hold by
+6.0 ps, which leaves no room for the difference between the flow's
+extraction and sign-off's. The grade's tile configuration therefore keeps
+15% of the slew limit and 15 ps of setup in hand during repair
+(``SLEW_MARGIN``, ``SETUP_SLACK_MARGIN``, commit 06b1b95), and the grade's
+first full build starts from that.
+
 Top
 ---
 

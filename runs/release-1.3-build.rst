@@ -288,7 +288,8 @@ first build, whose GDS the top holds. ``antenna`` has no rules in the kit.
      - 28 of 30, 20 of 20
 
 One of the two more timed endpoints is the D pin of ``HALT``'s flop,
-which 1.2 tied low; the other was not looked up.
+which 1.2 tied low. The other, looked up after the release run, is the same
+pin counted again (runs/release-1.3.rst, Before and after).
 
 The same database was then judged once more with the release bars
 (``make signoff-ddbp_metal SIGNOFF_MODE=--release SIGNOFF_CORES=4``, 86

@@ -356,7 +356,15 @@ nets of the new gates, ``halt_next`` and ``header_enable_n`` among them,
 and the revision nets of bit 0 low and bit 1 high) and removed two (bit 0
 high and bit 1 low), by a comparison of the net names of the two final
 databases. It has two more timed endpoints: one is the D pin of
-``HALT``'s flop, which 1.2 tied low; the other was not looked up.
+``HALT``'s flop, which 1.2 tied low. The other was looked up afterwards, in
+one OpenSTA session a database (func at SS, the sign-off constraints, each
+final database with its own SPEF, one path to each endpoint from
+``find_timing_paths``). Those lists hold 5,506 endpoints on 1.2's top and
+5,507 on the metal top, and differ only in ``spare_regfile_0_21/D``, the D
+pin of ``HALT``'s flop. The sign-off figures are exactly twice these
+(11,012 and 11,014), so the second new endpoint of its count is that same
+pin counted again, and no other pin became timed. How the check counts is
+not read.
 
 After the run
 -------------

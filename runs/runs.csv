@@ -45,3 +45,8 @@ top-1.3-first-metal,4aa8db5,ddbp,metal 6_final,0.0,,12.0,0,0,14272,1989.8,releas
 release-1.3-tile,2e7155a,ddbp_tile,6_final,37.5,0,6.1,0,0,25028,3390.9,release-1.3.rst
 release-1.3-top-base,2e7155a,ddbp,eco 6_final,0.0,,12.0,0,0,14272,1989.8,release-1.3.rst
 release-1.3-top-metal,2e7155a,ddbp,metal 6_final,0.0,,12.0,0,0,14272,1989.8,release-1.3.rst
+tile1g-place-1,6865836,ddbp_tile_1g,3_place,-10.2,-10.2,,,,22149,4728,grade-trial-placement.rst
+tile1g-cts-1,6865836,ddbp_tile_1g,4_cts,0.8,0,9.8,,,26035,,grade-trial-placement.rst
+tile1g-route-1,6865836,ddbp_tile_1g,6_final,1.8,0,6.0,,0,,,grade-trial-placement.rst
+top1g-place-1,6865836,ddbp_1g,3_place,51.5,0,,,,,,grade-trial-placement.rst
+top1g-place-2,5eff8d7,ddbp_1g,3_place,51.7,0,,,,13267,1905.1,grade-trial-placement.rst
