@@ -8,7 +8,6 @@ if {![file exists [file join $constraints ddbp_clocks.sdc]]} {
   set constraints [file dirname $::env(SDC_FILE)]
 }
 source [file join $constraints ddbp_clocks.sdc]
-source [file join $constraints ddbp_ports.sdc]
 
 # SHIFT CLOCK
 # The clock port at the 100 MHz shift rate, never together with clk. The lite
@@ -20,17 +19,9 @@ set_clock_groups -physically_exclusive -group {clk lite_clk} -group shift_clk
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# TEST INPUTS
-# scan_en and test_mode are timed against the shift clock alone, because
-# both sign-off modes hold them constant in func and they change only while
-# the chains shift. At 1.0 ns they would otherwise be the worst paths into
-# the far tiles. They stay free, so that no clock gate has its test enable
-# tied high during repair, and keep their hold checks.
-set test_inputs [get_ports {scan_en test_mode}]
-unset_input_delay -clock clk $test_inputs
-set shift_outside [at_mean_arrival shift_clk]
-set_input_delay {*}$shift_outside -min 0 $test_inputs
-set_input_delay {*}$shift_outside -max 500 $test_inputs
+# PORT BUDGETS
+# Those of 1.3, with the test inputs on the shift clock
+source [file join $constraints ddbp_1g_ports.sdc]
 
 # LITE HOLD
 # The flow times both corners in one session, where OpenSTA gives lite_clk
