@@ -2,10 +2,13 @@ source [file join [file dirname [info script]] .. ddbp setup.tcl]
 
 # ARM COPIES
 # Each arm's copy of the window and geometry registers goes into its own
-# arm's channel beside the top's slot: the upper channel over the middle of
-# the slot, and the lower channel just left and just right of it. The
-# registers are set out in columns across a strip of the channel, and
-# detailed placement legalizes them with the rest.
+# arm's channel at the top's slot: the upper channel over the middle of the
+# slot, and the stretch of the lower channel inside the slot at its left and
+# right ends, where the lower arms' channels begin. Strips beside the slot,
+# under the first tiles, crowded the channel there, which already carries
+# the buses of the lower tiles, and global routing overflowed at them. The
+# registers are set out in columns across each strip, and detailed placement
+# legalizes them with the rest.
 namespace eval ddbp {
   variable arm_strip 40.0     ;# um along the channel
   variable arm_columns 4
@@ -22,8 +25,8 @@ namespace eval ddbp {
   set strips [dict create \
     0 [list [expr {$middle - $arm_strip / 2}] [expr {$slot_height + $clear}] \
          [expr {$middle + $arm_strip / 2}] [expr {$slot_height + $channel - $clear}]] \
-    1 [list [expr {$slot_left - $arm_strip}] [expr {$core_inset + $clear}] $slot_left [expr {$channel - $clear}]] \
-    2 [list $slot_right [expr {$core_inset + $clear}] [expr {$slot_right + $arm_strip}] [expr {$channel - $clear}]]]
+    1 [list $slot_left [expr {$core_inset + $clear}] [expr {$slot_left + $arm_strip}] [expr {$channel - $clear}]] \
+    2 [list [expr {$slot_right - $arm_strip}] [expr {$core_inset + $clear}] $slot_right [expr {$channel - $clear}]]]
 
   set members [dict create]
   foreach inst [$block getInsts] {
