@@ -7,8 +7,14 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call design_rules,$(level))))
 
 # SOURCES
 # Every stage reads release 1.3's patched copy of the RTL, which is written
-# again first and changes only with its content.
-$(foreach level,$(GRADE_LEVELS),$(foreach stage,synth floorplan place cts grt route finish,$(level)-$(stage))): metal-source
+# again first and changes only with its content. Two lanes of a build can
+# ask for it at once, so each writes it under a lock.
+.PHONY: grade-source
+grade-source:
+	mkdir -p $(METAL_DIR)
+	flock $(METAL_DIR)/source.lock $(MAKE) --no-print-directory metal-source
+
+$(foreach level,$(GRADE_LEVELS),$(foreach stage,synth floorplan place cts grt route finish,$(level)-$(stage))): grade-source
 # TILE VIEWS
 # The grade's top is built against the grade's routed tile, or an earlier
 # stage while the tile is reworked (GRADE_VIEW_STAGE = 3_place).
@@ -38,10 +44,10 @@ $(GRADE_VIEWS_DIR)/ddbp_tile.gds: $(call results,ddbp_tile_1g)/6_final.gds
 	mkdir -p $(GRADE_VIEWS_DIR)
 	cp $< $@
 
-$(call final_files,ddbp_tile_1g) &: | metal-source
+$(call final_files,ddbp_tile_1g) &: | grade-source
 	$(call orfs,ddbp_tile_1g) finish
 
-$(call final_files,ddbp_1g) &: $(GRADE_VIEWS) | metal-source
+$(call final_files,ddbp_1g) &: $(GRADE_VIEWS) | grade-source
 	$(call orfs,ddbp_1g) finish
 
 ifneq ($(GRADE_VIEW_STAGE),6_final)
@@ -110,17 +116,17 @@ $(eval $(call eco_rules,ddbp_1g,eco,$(call results,ddbp_1g)/6_final.odb,ddbp_1g-
 # SIGN-OFF
 .PHONY: signoff-ddbp_tile_1g signoff-ddbp_1g signoff-function-ddbp_tile_1g signoff-function-ddbp_1g
 signoff-ddbp_tile_1g: $(call results,ddbp_tile_1g)/6_final.odb
-	$(MAKE) --no-print-directory metal-source
+	$(MAKE) --no-print-directory grade-source
 	$(call signoff_run,ddbp_tile_1g)
 
 signoff-ddbp_1g: $(call closed,ddbp_1g)/6_final.gds
-	$(MAKE) --no-print-directory metal-source
+	$(MAKE) --no-print-directory grade-source
 	$(call signoff_run,ddbp_1g)
 
-signoff-function-ddbp_tile_1g: metal-source
+signoff-function-ddbp_tile_1g: grade-source
 	signoff run signoff/ddbp_tile_1g.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_tile_1g
 
-signoff-function-ddbp_1g: metal-source
+signoff-function-ddbp_1g: grade-source
 	signoff run signoff/ddbp_1g.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_1g
 
 # OWN CHECKS

@@ -130,5 +130,5 @@ reason = "the register file answers every access with OKAY"
 # assertion on each port clock edge must fail the bench.
 [[fault]]
 patch = "tests/faults/port_gate_open.patch"
-build = "make metal-source"
+build = "make grade-source"
 fails = "bench"

@@ -70,5 +70,5 @@ reason = "scan chains are stitched after synthesis"
 # assertion on each port clock edge must fail the bench.
 [[fault]]
 patch = "tests/faults/port_gate_open.patch"
-build = "make metal-source"
+build = "make grade-source"
 fails = "bench"
