@@ -144,7 +144,7 @@ grade_stages := CHECK_TILE_DIR=$(grade_tile) CHECK_TOP_DIR=$(grade_top) CHECK_TO
 	FLAT_TILE_OUT=build/signoff/ddbp_tile_1g FLAT_TOP_OUT=build/signoff/ddbp_1g FLAT_TIMING_DIR=build/flat_timing_1g \
 	FLAT_FUNC_SDC=constraints/ddbp_1g_func.sdc FLAT_SHIFT_SDC=constraints/ddbp_1g_shift.sdc SETUP_MARGIN_LOG=build/setup_margin_1g.log SETUP_MARGIN_CONFIG=flow/ddbp_1g/config.mk \
 	SRAM_SKEW_RUN=build/signoff/ddbp_tile_1g SRAM_SKEW_DIR=build/sram_skew_1g SRAM_SKEW_SDC=constraints/ddbp_tile_1g_func.sdc \
-	MACRO_POWER_RUN=build/signoff/ddbp_tile_1g MACRO_POWER_LEVEL=ddbp_tile_1g
+	MACRO_POWER_RUN=build/signoff/ddbp_tile_1g MACRO_POWER_LEVEL=ddbp_tile_1g MACRO_POWER_PERIOD=1.0
 
 GRADE_TILE_STEPS := signoff-ddbp_tile_1g check-macro-power sram-skew check-macro-power-broken
 GRADE_OWN_CHECKS := check-slvt check-floorplan-targets check-banned check-spares-1g check-spares-1g-broken \

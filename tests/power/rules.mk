@@ -24,8 +24,9 @@ port-share: $(PORT_SHARE_DIR)/obj/bench tests/power/port_share.py
 # Each macro's internal power in a sign-off power run against the port shares
 # of the tile that the run simulates.
 MACRO_POWER_RUN ?= build/signoff/ddbp_tile
+MACRO_POWER_PERIOD ?=
 macro_power = python3 tests/signoff/macro_power.py --power $(1)/power/instances.tsv \
-	--shares tests/power/port_share.tsv --liberty $(SRAM_LIBERTY)
+	--shares tests/power/port_share.tsv --liberty $(SRAM_LIBERTY)$(if $(MACRO_POWER_PERIOD), --period-ns $(MACRO_POWER_PERIOD))
 
 .PHONY: check-macro-power check-macro-power-broken
 check-macro-power:
