@@ -141,6 +141,76 @@ its own slow scan enable tree to all 3,331 of its flops. Without the
 test ports in ``clk`` the top's worst path is +51.7 ps, and the register
 paths of every unit have more than 170 ps.
 
+Top after the tree
+------------------
+
+The top went on to its tree against the views of the first routed tile.
+Its first tree (run top1g cts 1, arms in strips beside the slot) stopped
+in the clock hook: once the tree is built, OpenSTA cannot unset an input
+delay with a reference pin, and the grade's constraints had set the test
+inputs against ``clk`` first and then moved them to the shift clock. The
+grade's top now has its own port budget file with both on the shift clock
+from the start (commit 91ba469). Its global routing then needed 20 extra
+rounds, with the overflow at x 140 to 180 and 260 to 300 um in the lower
+channel, where the two lower arms' strips stood under the first tiles. The
+strips moved inside the slot's width (commit e690367).
+
+Run top1g cts 2 (arms in the slot's stretch of each channel) routed
+globally after 13 extra rounds with no overflow, as 1.3's top did. Timed at
+SS alone (``UNIT_STAGE=4_cts``), it missed by -12.6 ps::
+
+   unit paths: WNS -12.6 ps, TNS -48.2 ps at SS over 6132 endpoints of clk lite_clk
+   unit ports      worst   -12.6 ps at arm_bc_addr[1][3]$_DFF_P_/SI, 7 of 406 endpoints failing, TNS -48.2 ps
+     -12.6 ps  ports      arm_bc_addr[1][3]$_DFF_P_/SI  from scan_in[24]
+     -11.5 ps  ports      u_status.patches[19]$_SDFFE_PP0P_/D  from patch_tready
+      -8.6 ps  ports      u_status.patches[18]$_SDFFE_PP0P_/D  from patch_tready
+      -6.1 ps  ports      u_drain.buffer[6][47]$_DFFE_PP_/SI  from scan_in[31]
+      -5.6 ps  ports      u_drain.patch_tdata[49]$_DFFE_PP_/D  from patch_tready
+
+Two causes. ``scan_in[24]`` reaches its chain's first flop, 25 um from the
+pin, through four buffers that go to the upper row and back: timing-driven
+placement buffered the net toward tile 3's ``scan_in`` pin, which it fed
+before the chains were stitched, and the stitching kept those buffers in
+front of the new first flop. And ``patch_tready`` enables the status unit's
+patch counter, which placement had put at the bottom of the slot, 110 um
+from the patch pins, with the capture clock 84 ps before the mean arrival
+that the budget counts from. After global routing and its repair the same
+design read -0.0 ps at SS alone.
+
+Attempt 2 (commit d70cc91, run top1g attempt 2) holds the arms' registers
+and the patch edge's registers (the drain's output registers and the patch
+counter, 130 flops) in their boxes during global placement, so the placer
+puts their logic around them, and removes the buffers left on the scan_in
+nets after stitching (36 of them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS alone
+     - top1g cts 2
+     - attempt 2
+   * - placed WNS
+     - +32.5 ps
+     - +80.1 ps
+   * - flights into the tiles at placement (upper, lower left, lower right)
+     - 545.7, 506.3, 525.4 ps (place 2)
+     - 332.0, 255.7, 359.4 ps
+   * - after the tree
+     - -12.6 ps, 7 endpoints (scan_in and patch_tready)
+     - -19.7 ps, 5 endpoints (``u_drain.patch_tdata`` from patch_tready)
+   * - after global routing and repair
+     - -0.0 ps
+     - 0.0 ps on the latch borrow, +26.1 ps on ports and registers
+   * - extra global routing rounds, overflow left
+     - 13, 0
+     - 8, 0
+   * - top cells, taps and tiles aside
+     - 13,267 (place 2)
+     - 13,134
+
+The first full build of the grade had started from commit 06b1b95 before
+attempt 2 and runs with the strips of run top1g cts 2.
+
 Not checked here
 ----------------
 

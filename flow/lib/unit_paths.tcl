@@ -20,8 +20,6 @@ if {$stage >= 4} {
 set spef [file rootname $::env(UNIT_ODB)].spef
 if {$stage >= 6 && [file exists $spef]} {
   read_spef $spef
-} elseif {$stage >= 5} {
-  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
