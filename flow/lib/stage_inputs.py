@@ -32,8 +32,10 @@ def tracked(root):
 
 def recipe(root, target):
     # A database that only the flow writes has no rule of its own, so it
-    # stands as an empty file in the scratch copy.
-    environment = {key: value for key, value in os.environ.items() if not key.startswith("MAKE")}
+    # stands as an empty file in the scratch copy. Make runs without the
+    # caller's settings (CI sets TILE_VIEW_STAGE, for one), as a clean
+    # shell would run it.
+    environment = {key: os.environ[key] for key in ("PATH", "HOME") if key in os.environ}
     for attempt in range(100):
         result = subprocess.run(["make", "-n", "-B", "--no-print-directory", "MAKE=true", target], cwd=root,
                                 capture_output=True, text=True, env=environment)
