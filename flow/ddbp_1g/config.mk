@@ -16,7 +16,6 @@ export SYNTH_CANONICALIZE_TCL = $(GRADE_ROOT)/flow/ddbp_1g/arms.tcl
 export PRE_CTS_TCL = $(GRADE_ROOT)/flow/ddbp_1g/tree.tcl
 
 # PLACEMENT
-# Each arm's registers and the patch edge's are held in boxes of their own
-# during global placement, and then the chains are stitched by place.
-export PRE_GLOBAL_PLACE_TCL = $(GRADE_ROOT)/flow/ddbp_1g/groups.tcl
-export POST_GLOBAL_PLACE_TCL = $(GRADE_ROOT)/flow/ddbp_1g/chains.tcl
+# Each arm's registers are moved into its channel before the chains are
+# stitched by place.
+export POST_GLOBAL_PLACE_TCL = $(GRADE_ROOT)/flow/ddbp_1g/arms_place.tcl
