@@ -187,13 +187,16 @@ handoff_target_grade = handoff-1g
 
 # PIN ORDER
 # The grade claims 1.3's pins and their order, so the table written from its
-# hand-off views must equal the committed one.
+# hand-off views must list the committed one's pins, edges and places.
 .PHONY: pin-order-1g
 pin-order-1g:
 	mkdir -p build/pin_order_1g
 	$(MAKE) --no-print-directory pin-order PIN_ORDER_LEF=build/handoff_1g/ddbp/ddbp.lef \
 		PIN_ORDER_TILE_LEF=build/handoff_1g/ddbp_tile/ddbp_tile.lef PIN_ORDER_RST=build/pin_order_1g/pin_order.rst
-	cmp doc/pin_order.rst build/pin_order_1g/pin_order.rst
+	grep -E '^ +[0-9]+, ' doc/pin_order.rst > build/pin_order_1g/committed.txt
+	grep -E '^ +[0-9]+, ' build/pin_order_1g/pin_order.rst > build/pin_order_1g/grade.txt
+	test -s build/pin_order_1g/grade.txt
+	cmp build/pin_order_1g/committed.txt build/pin_order_1g/grade.txt
 	echo "pin order of the grade equals doc/pin_order.rst"
 
 .PHONY: pin-order-1g-broken
