@@ -209,7 +209,12 @@ nets after stitching (36 of them):
      - 13,134
 
 The first full build of the grade had started from commit 06b1b95 before
-attempt 2 and runs with the strips of run top1g cts 2.
+attempt 2, and its top ran with the strips of run top1g cts 2. That top
+passed sign-off's slack, electrical and clocks checks after its closing ECO
+(runs/release-1.4-build.rst), so attempt 2 was taken out again (commit
+f7a6bd0): the release must rebuild the first build's databases. It stays
+here as the lever for more margin at the patch edge, where the first build
+has least.
 
 Not checked here
 ----------------

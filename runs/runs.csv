@@ -50,3 +50,7 @@ tile1g-cts-1,6865836,ddbp_tile_1g,4_cts,0.8,0,9.8,,,26035,,grade-trial-placement
 tile1g-route-1,6865836,ddbp_tile_1g,6_final,1.8,0,6.0,,0,,,grade-trial-placement.rst
 top1g-place-1,6865836,ddbp_1g,3_place,51.5,0,,,,,,grade-trial-placement.rst
 top1g-place-2,5eff8d7,ddbp_1g,3_place,51.7,0,,,,13267,1905.1,grade-trial-placement.rst
+top1g-cts-2,e690367,ddbp_1g,4_cts,-12.6,-48.2,,,,,,grade-trial-placement.rst
+top1g-attempt-2,d70cc91,ddbp_1g,5_1_grt,26.1,0,,0,,13134,1860.6,grade-trial-placement.rst
+first-1.4-tile,06b1b95,ddbp_tile_1g,6_final,30.4,0,6.5,0,0,25230,3415.2,release-1.4-build.rst
+first-1.4-top,e690367,ddbp_1g,eco 6_final,0.0,,5.4,0,0,14754,2092.0,release-1.4-build.rst
