@@ -545,9 +545,12 @@ last column says which covering runs are still to come.
        ``signoff run --record``, and its release run follows in a later
        session. The 900 MHz grade keeps its own target, ``make
        release-1.3``, which the release run of 1.4 does not call
-     - ``make check-stage-inputs-broken``, which fails as it must on a copy
-       with one line added to the tile's placement hook. The grade's first
-       full build and its release run are still to be made
+     - ``make check-stage-inputs`` (24 of 24 stages as recorded) and
+       ``make check-stage-inputs-broken``, which fails as it must on a copy
+       with one line added to the tile's placement hook, both in CI. The
+       grade's first full build (runs/release-1.4-build.rst) ended with
+       ``signoff run --record`` at both levels. Its release run is still to
+       be made
    * - G2
      - A path may stay open at 1.0 ns after every attempt, and the release
        bars, under which nothing may be open, would then stop the grade's
@@ -574,21 +577,24 @@ last column says which covering runs are still to come.
        with one failing endpoint
        (``u_weight.partial_high[22]``, through an INVx1 driving 12 loads),
        and +0.8 ps setup and +9.8 ps hold at SS after the tree and repair.
-       The routed tile is still to be timed
+       With 15 ps of setup and 15% of slew kept in hand by repair, the
+       grade's first full build signed the tile off at +30.4 ps of setup
+       (runs/release-1.4-build.rst). No target was missed, so nothing
+       stands in signoff/pending and no RTL change was made
    * - G3
      - The grade does not fit 1.3's slot as the integration notes give it.
        The lite gate passes every second core edge, so the chip's
        AXI4-Lite fabric must run at 500 MHz instead of 450 MHz, and the
        notes size the grid for 853 mA a rail (597 mW) and 11 mW an SRAM,
-       against about 947 mA and 12.2 mW at 1 GHz, about 11% more current
+       against about 950 mA and 12.2 mW at 1 GHz, about 11% more current
      - medium
      - the specification and the grade's integration notes give the
        500 MHz lite clock with ``lite_phase`` and the grid's worst case at
        1 GHz. The grade claims 1.3's outline, pins and pin order
-     - the integration figures recomputed from the grade's own power run,
-       which will come from its first full build and is not yet made.
-       Until then the notes give 1.3's figures scaled to 1 GHz as an
-       estimate
+     - the integration figures recomputed from the grade's own power runs
+       in its first full build (54.04 mW a tile, 7.26 mW for the top's own
+       cells): 12.2 mW an SRAM, 666 mW and 952 mA a rail for the block, 11.6%
+       more than 1.3
    * - G4
      - The spare check expects revision 0x01 before the metal change and
        reads 1.3's change record after it. The grade's revision ties read
@@ -598,8 +604,11 @@ last column says which covering runs are still to come.
      - the spare check takes the expected revision as a setting and runs
        without a record for the grade. The metal base and record checks
        are not in the grade's list of own checks
-     - ``make check-spares`` on the grade's synthesized, placed and final
-       databases and its broken copies, still to be run
+     - ``make check-spares-1g`` in the first full build:
+       ``SPARES PASS ddbp: 19 clusters, 510 cells, 8 revision bits,
+       revision 0x02``, with 0x02 read on the placed and final tops and the
+       tile's 260 cells in place; ``make check-spares-1g-broken`` caught all
+       six broken copies
    * - G5
      - The flow's constraints time ``scan_en`` and ``test_mode`` at the
        core period. Their paths into the far tiles were the top's whole WNS
@@ -616,10 +625,12 @@ last column says which covering runs are still to come.
        clock hook's second read of the constraints brings it back. The
        sign-off constraints hold both ports by case analysis as in 1.3
      - the top's placed timing at 1.0 ns against the placed tile's views
-       (run tile1g place 1): WNS +51.5 ps and TNS 0 at SS, the worst
+       (run top1g place 2): WNS +51.7 ps and TNS 0 at SS, the worst
        register paths ``u_drain.patch_tdata[*]`` from ``patch_tready`` at
-       +59.4 ps. The same database with the test ports timed at the core
-       period, for the worst paths side by side, is still to be timed
+       +60 ps. The same database with the test ports in ``clk`` at the core
+       period reads -797.2 ps at ``g_tile[7].u_tile/scan_en``, since
+       neither level buffers those nets for speed any more (record of the
+       grade's trial placement)
 
 Findings of this work
 ---------------------
@@ -662,5 +673,8 @@ Findings of this work
        each arm's channel instead of beside copy registers. The 1.4 grade
        keeps the three copies by a synthesis setting
      - the top's flight paths in its placement report and the sign-off's
-       slack check. For the 1.4 grade the closing run is its first full
-       build, still to come
+       slack check. The 1.4 grade keeps three sets of 156 registers, each
+       in its own arm's channel, with flights of 291.6 to 394.4 ps against
+       600 ps at placement, and its first full build passed the top's slack
+       check (runs/release-1.4-build.rst), which closes the row for the 1
+       GHz grade

@@ -489,39 +489,39 @@ grade's first full build. If a target of the grade is still missed then,
 the views come from its best routed database and the README says that the
 grade is not signed off.
 
-The grid's worst case at 1 GHz will be recomputed from the grade's own
-power run, which its first full build makes. Until then the figures below
-are an estimate only, to be replaced by that run. They scale the figures
-that these notes give for 1.3 under Power, which are release 1.0's worst
-case, by 1.0/0.9. Only the SRAMs' leakage, 0.13 mW a macro in their Liberty
-(6.2 mW for the 48), is left unscaled. The cells' leakage is scaled with
-the rest, which errs high.
+The grid's worst case at 1 GHz comes from the grade's own power runs (the
+first full build's ``signoff run`` of both levels, runs/release-1.4-build.rst)
+in the way that 1.3's does from release 1.0's: every SRAM port clocked in
+every cycle, and the logic as the workload runs it. An SRAM then draws the
+assumed 6.7 mW, 5.38 mW on its clock pins (1.345 pJ an edge, two ports, both
+edges, at 1 GHz) and 0.13 mW of leakage. A tile's logic is the 9.15 mW of
+its power run without the SRAMs, and the top's own cells draw 7.26 mW.
 
-.. list-table:: Supply at 0.7 V, 900 MHz and 1 GHz estimate
+.. list-table:: Supply at 0.7 V, 900 MHz and 1 GHz
    :header-rows: 1
 
    * - figure
      - 900 MHz (1.3)
-     - 1 GHz, estimate
+     - 1 GHz (1.4)
    * - one SRAM
      - 11.0 mW, 15.7 mA
-     - (11.0 - 0.13) / 0.9 + 0.13 = 12.2 mW, 17.4 mA
+     - 12.2 mW, 17.4 mA
    * - tile for IR (six SRAMs and logic)
      - 74.0 mW (logic 8.1 mW), 106 mA a rail
-     - 6 x 12.2 + 8.1 / 0.9 = 82.2 mW, 117 mA a rail
+     - 82.4 mW (logic 9.15 mW), 118 mA a rail
    * - block for IR
      - 597 mW, 853 mA a rail
-     - (597 - 6.2) / 0.9 + 6.2 = 663 mW, 947 mA a rail
+     - 666 mW, 952 mA a rail
    * - average current a VDD bump (104)
      - 8.2 mA
-     - 9.1 mA
+     - 9.2 mA
    * - average current a VSS bump (83)
      - 10.3 mA
-     - 11.4 mA
+     - 11.5 mA
    * - current a bump over a tile (9.2 a rail)
      - 11.5 mA
      - 12.8 mA
 
 The chip's grid and the package must hold every feeding bump at the nominal
-supply while the grade draws these currents, about 11% more than 1.3. The
+supply while the grade draws these currents, 11.6% more than 1.3. The
 grade's IR analysis assumes 6.7 mW for each SRAM instead of 6 mW.

@@ -958,16 +958,13 @@ registers, one for each arm, 468 registers against the single set of 156 in
 the netlists of 1.0 to 1.3. The frontend writes each arm array as a small
 memory, so a synthesis hook (flow/ddbp_1g/arms.tcl) maps those memories to
 flops and keeps them, since flops with the same inputs would otherwise be
-merged. Each copy is held in its own arm's channel at the top's slot
-during global placement (flow/ddbp_1g/groups.tcl): the upper arm's in a 40
-um strip of the upper channel over the middle of the slot, the lower arms'
-in 40 um strips of the lower channel at the slot's left and right ends,
-where their channels begin. The tiles' buses already fill the lower channel
-beside the slot, so the strips stay inside the slot's width. The drain's
-output registers and the status unit's patch counter, which ``patch_tready``
-enables, are held the same way in a 20 um box at the slot's corner under
-the patch pins, because the 500 ps budget of ``patch_tready`` leaves less
-than 500 ps inside the block at 1.0 ns.
+merged. After global placement each copy is moved into its own arm's
+channel at the top's slot (flow/ddbp_1g/arms_place.tcl), before the chains
+are stitched: the upper arm's into a 40 um strip of the upper channel over
+the middle of the slot, the lower arms' into 40 um strips of the lower
+channel at the slot's left and right ends, where their channels begin. The
+tiles' buses already fill the lower channel beside the slot, so the strips
+stay inside the slot's width.
 
 IR analysis assumes 6.7 mW for each SRAM macro, the 6 mW of 900 MHz scaled
 to 1 GHz, with the same split of 0.6% in the tile and 1.4% at the top and a
