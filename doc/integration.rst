@@ -483,11 +483,10 @@ the chip's AXI4-Lite fabric must run at 500 MHz instead of 450 MHz, on a
 clock divided from the same ``clk`` and rising at the core edges where
 ``lite_clk`` rises. Every port budget keeps its value in ps (Port budgets).
 
-The grade's views are to be written by ``make handoff-1g`` into
-``build/handoff_1g``, with the files listed under Hand-off views, from the
-grade's first full build. If a target of the grade is still missed then,
-the views come from its best routed database and the README says that the
-grade is not signed off.
+``make handoff-1g`` writes the grade's views into ``build/handoff_1g``,
+with the files listed under Hand-off views and the cell names ``ddbp_tile``
+and ``ddbp``. The grade's first full build wrote them; the views of a
+release come from its release run.
 
 The grid's worst case at 1 GHz comes from the grade's own power runs (the
 first full build's ``signoff run`` of both levels, runs/release-1.4-build.rst)
