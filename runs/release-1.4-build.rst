@@ -70,10 +70,11 @@ The tile
 The tile's repair kept 15% of the slew limit and 15 ps of setup in hand
 (commit 06b1b95), after the first routed tile had met setup by 1.8 ps and
 left one net at 333 ps of slew. Its tree read +15.2 ps of setup and +9.9 ps
-of hold in the flow. The mutants check drew one more survivor than 1.3's
+of hold in the flow. The mutants check left one more survivor than 1.3's
 tile (``ddbp_stepper.sv:30``, bit 7 of the constant in ``rounded =
-16'hffff``), since the draw follows the path of the patched copy; the other
-three are 1.3's (6, 8 and 29).
+16'hffff``); the other three are 1.3's (6, 8 and 29). The tile's RTL is
+1.3's, read from the patched copy, and why the draw differs was not looked
+into. The locked bench cannot change, so the survivor stays listed.
 
 The tile's own checks: ``make sram-skew`` passed at both corners (12 clock
 pins, each with a register path; +22 to +65 ps into the SRAMs and -15 to
