@@ -485,7 +485,8 @@ build of 1.3 (runs/release-1.3-build.rst), and its release run
        the flagged view waits, before it starts
      - medium
      - the specification says that the failing view is the first sent
-       after ``LAST_VIEW``, that beats discarded after a missing TLAST are
+       after the later of the view that ``LAST_VIEW`` names and the
+       previous failing view, that beats discarded after a missing TLAST are
        not counted, and that ``LAST_VIEW`` names a ``FIRST_OPEN`` view once
        it has started
      - bench run ``malformed`` under ``HALT``: views 10, 11 and 12 give

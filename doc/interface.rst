@@ -106,11 +106,12 @@ A view is 67 beats with TLAST on beat 66 only.
      - [15:0] ``b[2i]``, [31:16] ``s[2i]``, [47:32] ``b[2i+1]``,
        [63:48] ``s[2i+1]``
 
-``view_tready`` is a register. For a header beat (beat 0) it is high only when
-``CTRL.ENABLE`` is 1, ``CTRL.HALT`` does not hold headers back (below), no
-view or patch action is waiting to start, and the block is out of reset. Beats 1 to 66 of a view, and beats that the intake
-discards after a missing TLAST, are accepted whenever they are offered. Gaps
-in ``view_tvalid`` are allowed anywhere.
+``view_tready`` is a register. For a header beat (beat 0) it is high exactly
+when ``CTRL.ENABLE`` is 1, ``CTRL.HALT`` does not hold headers back (below),
+no view or patch action is waiting to start, no TLAST has moved at either of
+the two edges before, and the block is out of reset. Beats 1 to 66 of a view,
+and beats that the intake discards after a missing TLAST, are accepted
+whenever they are offered. Gaps in ``view_tvalid`` are allowed anywhere.
 
 Patch stream
 ------------
@@ -127,6 +128,7 @@ Registers
 
 The AXI4-Lite address is 12 bits, and bits 1:0 are ignored. Unmapped
 addresses read 0 and ignore writes. WSTRB selects the bytes of a write.
+Bits that no field names read 0.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +162,9 @@ addresses read 0 and ignore writes. WSTRB selects the bytes of a write.
      - ``STATUS``
      - RO
      - 0
-     - [0] view running, [1] patch open, [2] drain running, [3] view or patch
-       action waiting
+     - [0] view running, [1] patch open, until its drain starts, [2] drain
+       running, until its last beat has moved, [3] view or patch action
+       waiting
    * - 0x010
      - ``ERROR``
      - W1C
@@ -195,6 +198,10 @@ are also lite edges, and only from the lite reset and ``CTRL`` writes, so it
 behaves exactly as a ``CTRL`` bit on ``lite_clk``: it is cleared by
 ``s_axil_aresetn`` and keeps its value through a core reset.
 
+``DROPPED``, ``EARLY`` and ``MISSING`` change at the edge after the beat
+where the view is dropped, ``HEADER`` four edges after beat 2, and
+``PATCHES`` at the edge where the patch's last beat moves.
+
 ``ID`` reads 0x0DDB0002 in both speed grades, 900 MHz and 1 GHz, because
 the revision names the function that software sees, which the grades share.
 The chip's part number tells the grades apart.
@@ -211,7 +218,8 @@ after a missing TLAST.
 
 * A view that raises ``EARLY``, ``MISSING`` or ``HEADER`` holds back the
   header that follows it. The failing view is therefore the first view sent
-  after the one that ``LAST_VIEW`` names, and ``DROPPED`` has counted it.
+  after the later of the view that ``LAST_VIEW`` names and the previous
+  failing view, and ``DROPPED`` has counted it.
   Beats discarded after a missing TLAST are not a view and are not counted.
 * ``FIRST_OPEN`` is set while the flagged view still waits to start, so a
   read at once gives the previous view in ``LAST_VIEW`` and ``STATUS[3]``
@@ -264,8 +272,8 @@ Collisions
        a view whose header was accepted is received to its end
    * - ``ERROR`` cleared, or ``CTRL.HALT`` cleared, by a write whose
        ``BVALID`` rises at core edge W, with ``HALT`` holding headers back
-     - a header beat can be accepted from edge W+2 on, as after ``ENABLE``
-       is set at W
+     - a header beat is accepted from edge W+2 on, as soon as nothing else
+       holds it back, as after ``ENABLE`` is set at W
    * - ``CTRL.HALT`` set by a write whose ``BVALID`` rises at core edge W
        while an ``ERROR`` bit is set
      - as for ``ENABLE`` cleared at W: a header beat can still be accepted at
@@ -345,7 +353,8 @@ and every output comes from a register. ``clk``, ``scan_en`` and
    * - ``seq_done``
      - out
      - 1
-     - every lane idle, with its last bank write made
+     - every lane idle, with its last bank write made; high after the second
+       edge that samples ``rst_n`` low
    * - ``drn_valid``, ``drn_row``, ``drn_word``
      - in
      - 1, 7, 6
@@ -367,11 +376,14 @@ Tile timing, counted in core edges from the edge at which the top's register
 drives a request:
 
 * ``bc_``: the tile registers the word at edge 1 and the window SRAMs write
-  it at edge 2.
+  it at edge 2. The top drives a view's last window word at least one edge
+  before its ``seq_start``.
 * ``geo_``: registered at edge 1, held in the lane's next-view row registers
   from edge 2. The lane copies them to its current rows at view start, so the
   geometry unit writes a view's rows only after that view's predecessor has
-  started, and at least 3 edges after the top drives ``seq_start``.
+  started, and at least 3 edges after the top drives ``seq_start``. The top
+  drives a view's last geometry row at least one edge before its
+  ``seq_start``.
 * ``seq_start``: registered at edge 1; the lanes start at edge 2, and
   ``seq_done`` is low after edge 3 at the latest. The sequencer ignores
   ``seq_done`` for 6 cycles after it drives ``seq_start``.

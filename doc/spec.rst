@@ -304,8 +304,8 @@ Views and patches
 
 The intake holds at most one view that is loaded but not started, or one
 patch action left by a dropped view (see below). The sequencer takes that
-item when the running view has finished in every tile and no drain is
-running:
+item when the running view has finished in every tile and no drain has
+bank words left to read:
 
 * A view starts in all tiles. If no patch is open, it writes its sums without
   reading, whatever its first flag says, and the patch becomes open.
@@ -314,8 +314,8 @@ running:
   patch open.
 * After a view whose last flag is set has finished, the open patch is drained
   and closed. A view with both flags is a patch of its own.
-* A view that starts during no drain and follows a drain starts only after the
-  drain has read every bank word.
+* A view that follows a drain starts only after the drain has read every
+  bank word.
 
 View errors
 -----------
@@ -362,10 +362,11 @@ header was taken is received to its end and handled as above, and so are
 the beats discarded after a missing TLAST.
 
 * The intake keeps ``view_tready`` low for two edges after a TLAST and sets
-  ``EARLY`` or ``MISSING`` at the first, and ``HEADER`` is known four edges
-  after beat 2, so a view that raises either of the three holds back the
-  header that follows it. The failing view is then the first one sent after
-  the view in ``LAST_VIEW``, and ``DROPPED`` has counted it. Discarded beats
+  ``EARLY`` at the first. ``MISSING`` is set at the edge after beat 66, and
+  ``HEADER`` four edges after beat 2, so a view that raises any of the three
+  holds back the header that follows it. The failing view is therefore the
+  first view sent after the later of the view that ``LAST_VIEW`` names and
+  the previous failing view, and ``DROPPED`` has counted it. Discarded beats
   are not a view and are not counted.
 * ``FIRST_OPEN`` is set while the flagged view waits for the open patch to
   drain, so ``LAST_VIEW`` still names the view before it. It names the
@@ -467,6 +468,8 @@ Modes
 ``func`` holds ``test_mode = 0`` and ``scan_en = 0``. ``shift`` holds
 ``test_mode = 1`` and ``scan_en = 1``. In the RTL ``test_mode`` blocks every
 SRAM read and write enable, so that shifting never changes the memories.
+To keep the window and bank contents through a test, hold ``rst_n`` low for
+its minimum length before ``test_mode`` falls.
 In shift the SRAM port gates are open through ``scan_en``, and in a capture
 with ``test_mode`` high they stay closed.
 Every register is a scan flop. Each tile has 4 chains and the top 32, each a
