@@ -90,10 +90,10 @@ top_synth_netlist := $(call results,ddbp)/1_2_yosys.v
 
 .PHONY: signoff-function-ddbp signoff-function-ddbp_tile signoff-function-ddbp_metal early-ddbp_tile early-ddbp
 signoff-function-ddbp:
-	signoff run signoff/ddbp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp
+	signoff run signoff/ddbp.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp
 
 signoff-function-ddbp_tile:
-	signoff run signoff/ddbp_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_tile
+	signoff run signoff/ddbp_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_tile
 
 # Release 1.3's bench on its patched copy of the RTL
 signoff-function-ddbp_metal: metal-source
@@ -176,16 +176,18 @@ release-1.3:
 
 # CI
 # Function checks and the flow run side by side, about fourteen cores in all,
-# and the same for the 1 GHz grade.
+# and the same for the 1 GHz grade. Coverage and mutants are measured on the
+# RTL that ships, the patched copy, through the grade's two levels; the
+# other function checks run the bench alone.
 # The top is placed against the views of the placed tile, so that CI does not
 # route the tile. The updated kit is written first, since both the flow and
 # the sign-off configurations read it.
 .PHONY: ci
 ci: $(KIT_DIR)/update.log
 	TILE_VIEW_STAGE=3_place GRADE_VIEW_STAGE=3_place tests/steps.sh \
-		"model-check signoff-function-ddbp signoff-function-ddbp_tile signoff-function-ddbp_metal check-stage-inputs check-stage-inputs-broken" \
+		"model-check signoff-function-ddbp_tile_1g signoff-function-ddbp signoff-function-ddbp_tile signoff-function-ddbp_metal check-stage-inputs check-stage-inputs-broken" \
 		"early-ddbp_tile early-ddbp ddbp-floorplan" \
-		"signoff-function-ddbp_tile_1g signoff-function-ddbp_1g early-ddbp_tile_1g early-ddbp_1g"
+		"signoff-function-ddbp_1g early-ddbp_tile_1g early-ddbp_1g"
 
 # PICTURES
 # The committed pictures in doc/images are these, scaled down for the README.

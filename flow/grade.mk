@@ -124,10 +124,10 @@ signoff-ddbp_1g: $(call closed,ddbp_1g)/6_final.gds
 	$(call signoff_run,ddbp_1g)
 
 signoff-function-ddbp_tile_1g: grade-source
-	signoff run signoff/ddbp_tile_1g.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_tile_1g
+	signoff run signoff/ddbp_tile_1g.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_tile_1g
 
 signoff-function-ddbp_1g: grade-source
-	signoff run signoff/ddbp_1g.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_1g
+	signoff run signoff/ddbp_1g.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function.ddbp_1g
 
 # OWN CHECKS
 # The checks of 1.3 on the grade's final databases and sign-off runs, with
