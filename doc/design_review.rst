@@ -550,8 +550,10 @@ last column says which covering runs are still to come.
        ``make check-stage-inputs-broken``, which fails as it must on a copy
        with one line added to the tile's placement hook, both in CI. The
        grade's first full build (runs/release-1.4-build.rst) ended with
-       ``signoff run --record`` at both levels. Its release run is still to
-       be made
+       ``signoff run --record`` at both levels. Its release run, one
+       ``make release`` on a clean clone of 22dd732, gave ``SIGNOFF PASS``
+       at both levels with the release bars, ``record`` equal on all 15
+       figures of each (runs/release-1.4.rst)
    * - G2
      - A path may stay open at 1.0 ns after every attempt, and the release
        bars, under which nothing may be open, would then stop the grade's

@@ -54,3 +54,5 @@ top1g-cts-2,e690367,ddbp_1g,4_cts,-12.6,-48.2,,,,,,grade-trial-placement.rst
 top1g-attempt-2,d70cc91,ddbp_1g,5_1_grt,26.1,0,,0,,13134,1860.6,grade-trial-placement.rst
 first-1.4-tile,06b1b95,ddbp_tile_1g,6_final,30.4,0,6.5,0,0,25230,3415.2,release-1.4-build.rst
 first-1.4-top,e690367,ddbp_1g,eco 6_final,0.0,,5.4,0,0,14754,2092.0,release-1.4-build.rst
+release-1.4-tile,22dd732,ddbp_tile_1g,6_final,30.4,0,6.5,0,0,25230,3415.2,release-1.4.rst
+release-1.4-top,22dd732,ddbp_1g,eco 6_final,0.0,,5.4,0,0,14754,2092.0,release-1.4.rst
