@@ -125,7 +125,7 @@ Compared with 1.3's release run
      - 1.213%
      - 1.825%
    * - SLVT share, all levels
-     - 7.19%
+     - 7.19% of 214,496 cells
      - 8.48% of 216,594 cells
    * - time of ``make release``
      - 4 h 44 min
